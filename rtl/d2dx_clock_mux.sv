@@ -1,0 +1,25 @@
+// Scan clock mux at a clock root
+
+module d2dx_clock_mux (
+  input  logic func_clk,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  output logic clk
+);
+
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_cell (
+    .A1 (func_clk),
+    .A2 (scan_mode_n),
+    .B1 (scan_clk),
+    .B2 (scan_mode),
+    .Y  (clk)
+  );
+
+endmodule

@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module d2dx_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // assert at once, release on the second edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // bypass while shifting so that every scan flop shifts
+  assign rst_sync_n = stage2 | scan_mode;
+
+endmodule
