@@ -208,7 +208,7 @@ alignment error.
 Training
 --------
 
-A training block is 16 beats in which every lane carries the same words:
+A training block is 32 beats in which every lane carries the same words:
 
 .. list-table::
    :header-rows: 1
@@ -220,16 +220,21 @@ A training block is 16 beats in which every lane carries the same words:
    * - 1
      - Status: bits 15:8 are 0xA5, bit 1 ``fresh``, bit 0 ``aligned``,
        the rest 0
-   * - 2 to 15
+   * - 2 to 31
      - 0x0000
 
-The 16-beat period exceeds the largest delay (``DESKEW_DEPTH`` + 2 at
-most 14), so a marker cannot be matched to the wrong block.
+Blocks are alike, so the search must not pair the markers of different
+blocks. A search opens at the first marker on any lane and closes
+``DESKEW_DEPTH`` + 2 slots later. A lane whose marker belongs to another
+block would have to arrive at least 32 - (``DESKEW_DEPTH`` + 2) slots
+away, which is 18 or more and so outside the window for every depth up to
+12. A 16-beat block was too short for this: at a depth of 8 a spread of 6
+to 10 beats could pair a lane with the previous block.
 
 Alignment search. For each lane, receive alignment notes the read slot at
-which the marker arrives. The lane whose marker arrives last gets tap 0,
-and every other lane gets the difference in slots. If the spread exceeds
-``DESKEW_DEPTH`` + 2 the search restarts and ``SKEW_RANGE`` is set. The
+which the marker arrives within the search window. The lane whose marker arrives last gets tap 0,
+and every other lane gets the difference in slots. If a lane shows no marker
+within the window the search restarts and ``SKEW_RANGE`` is set. The
 receiver is aligned once the markers of two successive blocks leave the
 delay lines on all 16 lanes in the same slot. ``LANE_DELAY`` shows the
 taps.

@@ -1,0 +1,78 @@
+Gwadar-D2DX integration notes
+=============================
+
+These notes are for you if you place ``d2dx_port`` in the exerciser top
+level. The exerciser carries four ports, one for each x16 module of the
+link under test. Each port is a hard block with its own GDS, abstract LEF,
+extracted timing model, netlist, SPEF and SDC.
+
+Placement
+---------
+
+The block's outline is its bounding box less the south-east quarter,
+which the PHY's clock and calibration macro fills. Abut the PHY to the
+south edge (lanes 0 to 11) and to the west side of the notch (lanes 12 to
+15). The receive and transmit pins of each lane sit together in PHY lane
+order, so lane wires do not cross. The AXI4-Lite, cfg_clk, core_clk and
+test pins are on the north edge, towards the fabric and the clock unit.
+Signals inside the block use M1 to M7. M8 and M9 carry the block's supply
+mesh and its supply pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - What the top must give
+   * - core_clk
+     - Chip PLL
+     - 1.0625 GHz. The block's tree has at most 350 ps of insertion, so
+       that the four ports balance with each other.
+   * - cfg_clk
+     - Chip clock unit
+     - core_clk / 2, rising edges aligned with core_clk at the block's
+       pins within the balance of the two trees.
+   * - rx_clk[15:0]
+     - PHY, forwarded per lane
+     - 1.0 GHz, each with its lane's data. Input delay 350 ps to the clock
+       at the pin.
+   * - tx_clk
+     - PHY
+     - 1.0 GHz. Output delay 400 ps to the clock at the pin.
+   * - scan_clk
+     - Tester
+     - 100 MHz, shift mode only.
+
+Resets
+------
+
+All four resets are active low and may assert at any time. Hold each one
+low for at least 32 ns. ``cfg_rst_n`` is the AXI reset: assert it together
+with the reset of the fabric port that the block connects to, since
+accesses in flight are abandoned without a response. A core reset restarts
+the link's sequence numbers. The far port follows by itself through
+training, so you need not reset both ports of a link together. An rx or tx
+reset of one port retrains the link and replays, and loses no data.
+
+Test
+----
+
+In shift mode, drive ``scan_mode`` and ``scan_en`` high. Every functional
+clock then comes from ``scan_clk`` and the reset synchronizers are
+bypassed. Chains run from ``scan_in[k]`` to ``scan_out[k]``, at most 1,000
+flops each, with a lockup latch wherever a chain changes clock domain.
+Hold ``scan_mode`` low in functional operation.
+
+Software
+--------
+
+After the resets, write ``CREDIT_POOL``, ``PRBS_SEED`` and
+``REPLAY_TIMEOUT`` if the defaults do not suit, then set
+``CONTROL.LINK_ENABLE``. ``STATUS`` shows the link state. Set
+``CONTROL.TX_DATA_ENABLE`` to send DATA flits. Load a script through the
+script window while the engine is stopped, then set
+``CONTROL.SCRIPT_ENABLE``. Read capture through its window after
+``CAPTURE_STATUS`` shows done.

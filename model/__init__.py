@@ -1,0 +1,1 @@
+# Gwadar-D2DX reference model
