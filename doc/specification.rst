@@ -308,7 +308,9 @@ flag that a nak has been sent for the current gap.
    * - Reserved ``type`` or ``ack_type`` passing CRC
      - Drop and set ``PROTOCOL_ERROR``.
 
-A nak is carried in exactly one outgoing header, the next one built. Every
+A nak is carried in exactly one outgoing header, the next one built. A
+nak that is scheduled but not yet sent is dropped when the expected flit
+is accepted first, since it would only start a needless replay. Every
 other header carries ack(ESEQ - 1), or ``none`` before the first flit is
 accepted after a sequence reset, or while a script entry withholds acks.
 The ack, nak and credit fields of every flit that passes CRC are used,
@@ -591,8 +593,10 @@ no room for a repeater register between a lane and the hub.
      - Lane FIFO write
 
 The CRC pass of a nak goes straight to the builder's flit-start decision,
-so no new flit starts at that boundary. A nak that arrives inside a flit
-waits for the end of that flit. Every replay buffer access, write or read,
+so no new flit starts at that boundary. A nak that arrives inside a
+transmit flit waits for the end of that flit, and the bound then counts
+from the flit boundary at which the builder could first act on it (up to 7
+cycles after the CRC pass). Every replay buffer access, write or read,
 goes through one address register in one pipeline slot, so a read and a
 write never meet in one cycle. Two cycles are left for a rate-matching
 stall.

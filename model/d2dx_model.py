@@ -678,6 +678,7 @@ class Receiver:
         if ahead == 0:
             self.eseq = seq_add(self.eseq, 1)
             self.gap = False
+            self.nak_pending = None
             self.accepted_any = True
             self.returned_total[header.queue] = (self.returned_total[header.queue] + 1) & 0xFF
             self.counters["rx_data"] += 1

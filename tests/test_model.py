@@ -492,3 +492,13 @@ def test_search_never_pairs_markers_of_two_blocks():
         taps = [event for event in link.aligner.events if event[0] == "taps"][-1][2]
         assert (taps[0], taps[8]) == (10, 0), f"search restarted at slot {restart} chose taps {taps}"
         assert link.failed == 0
+
+
+def test_unsent_nak_is_dropped_when_the_gap_closes():
+    receiver = Receiver()
+    first = build_flit(Header(type=FLIT_DATA, seq=0), Prbs(1).next_payload())
+    receiver.receive(corrupt_flit(first, lane=0, beat=3, mask=1))
+    assert receiver.nak_pending == 0
+    receiver.receive(first)
+    assert receiver.nak_pending is None
+    assert receiver.header_fields()[0] == ACK
