@@ -1,0 +1,76 @@
+# d2dx_port flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = d2dx_port
+export DESIGN_NICKNAME = d2dx_port
+export PLATFORM = asap7
+export NUM_CORES = 8
+
+# Sources and constraints
+# func.sdc sources constraints/crossings.sdc by its path from the project
+# root, so make runs there.
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Run-time fakeram Liberty, made by scripts/make_fakeram_libs.py without power groups
+export FAKERAM_LIB_DIR ?= $(PROJECT_ROOT)/build/fakeram
+FAKERAM_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach name,$(FAKERAM_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(FAKERAM_NAMES),$(FAKERAM_LIB_DIR)/$(name).lib)
+
+# Synthesis
+# DONT_USE_CELLS comes on make's command line with DFFHQx4* added, since the
+# platform sets it after this file. DFFHQx4 has no scan twin.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# Timing corners for every OpenROAD stage
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The outline is the bounding box. Its south-east quarter belongs to the
+# PHY's clock and calibration macro and is cut out of the core by
+# floorplan.tcl. Every coordinate below is a multiple of 2.16 um, the common
+# grid of rows (0.27), sites (0.054) and the M4 and M5 tracks (0.048).
+export DIE_AREA = 0 0 319.68 211.68
+export CORE_AREA = 2.16 2.16 317.52 209.52
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Floorplan targets read by scripts/check_floorplan.py
+export CORE_UTILIZATION_TARGET = 52
+export CORE_UTILIZATION_BAND = 6
+export MACRO_CHANNEL = 10.8
+export LANE_PITCH = 12.0
+export LANE_DENSITY = 0.65
+
+# Hub units by instance name pattern, for an optional placement guide at the
+# notch corner. It is off while empty, because its members are mapped into
+# the guide after global placement and would leave their logic behind.
+export HUB_INSTANCES ?=
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_adopt.tcl
+export PLACE_DENSITY = 0.65
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
