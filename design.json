@@ -2,7 +2,31 @@
   "top": "d2dx_port",
   "files": [
     "rtl/d2dx_pkg.sv",
-    "rtl/*.sv"
+    "rtl/d2dx_capture.sv",
+    "rtl/d2dx_cfg.sv",
+    "rtl/d2dx_cfg_sticky.sv",
+    "rtl/d2dx_clock_gate.sv",
+    "rtl/d2dx_clock_mux.sv",
+    "rtl/d2dx_crc16_beat.sv",
+    "rtl/d2dx_link_ctrl.sv",
+    "rtl/d2dx_port.sv",
+    "rtl/d2dx_prbs.sv",
+    "rtl/d2dx_replay_buffer.sv",
+    "rtl/d2dx_reset_sync.sv",
+    "rtl/d2dx_retry_ctrl.sv",
+    "rtl/d2dx_rx_align.sv",
+    "rtl/d2dx_rx_check.sv",
+    "rtl/d2dx_rx_lane.sv",
+    "rtl/d2dx_script.sv",
+    "rtl/d2dx_sram_256x128.sv",
+    "rtl/d2dx_sram_256x32.sv",
+    "rtl/d2dx_sram_256x64.sv",
+    "rtl/d2dx_sync.sv",
+    "rtl/d2dx_tx_lane.sv",
+    "rtl/d2dx_tx_path.sv",
+    "rtl/d2dx_tx_pipeline.sv",
+    "rtl/d2dx_tx_read.sv",
+    "rtl/d2dx_tx_sequencer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -132,7 +156,11 @@
   "bench": {
     "top": "d2dx_port_tb",
     "files": [
-      "tb/*.sv"
+      "tb/d2dx_bench_pkg.sv",
+      "tb/d2dx_flit_checker.sv",
+      "tb/d2dx_link_partner.sv",
+      "tb/d2dx_phy_model.sv",
+      "tb/d2dx_port_tb.sv"
     ],
     "inc": [
       "tb"
@@ -140,7 +168,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=deskew",
+      "+test=deskew +seed=2",
+      "+test=resets",
+      "+test=minreset",
+      "+test=minreset +seed=2",
+      "+test=nak",
+      "+test=shift",
+      "+test=partner",
+      "+test=config"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,14 +3,14 @@
 package d2dx_pkg;
 
   // sizing
-  localparam int DESKEW_DEPTH = 8;
+  localparam int DESKEW_DEPTH = 6;
   localparam int DESKEW_TAPS = DESKEW_DEPTH + 3;
   localparam int TX_FIFO_DEPTH = (DESKEW_DEPTH + 8 <= 16) ? 16 : 32;
   localparam int TX_FIFO_ADDR = $clog2(TX_FIFO_DEPTH);
   localparam int RX_EB_DEPTH = 16;
   localparam int LANES = 16;
   localparam int BEATS_PER_FLIT = 8;
-  localparam int TRAIN_BEATS = 16;
+  localparam int TRAIN_BEATS = 32;
 
   // lane words
   localparam logic [15:0] MARKER_WORD = 16'hB4E1;

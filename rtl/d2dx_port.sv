@@ -139,6 +139,7 @@ module d2dx_port (
 
   // receive lanes to the hub
   logic [15:0]      rx_lane_not_empty;
+  logic [15:0]      rx_lane_two_entries;
   logic             rx_read_enable;
   logic             rx_read_clear;
   logic [16:0]      rx_read_word [16];
@@ -149,7 +150,7 @@ module d2dx_port (
   // transmit lanes from the hub
   logic [15:0]      tx_write_enable;
   logic [16:0]      tx_write_word [16];
-  logic [15:0]      tx_lane_full;
+  logic [2:0]       tx_lane_free [16];
   logic             tx_write_clear;
   logic [15:0]      tx_lane_not_empty;
   logic             tx_read_enable;
@@ -170,6 +171,7 @@ module d2dx_port (
       .rx_rst_n        (rx_rst_n),
       .core_rst_n      (core_rst_n),
       .scan_mode       (scan_mode),
+      .scan_en         (scan_en),
       .rx_data         (rx_data[16*k +: 16]),
       .rx_valid        (rx_valid[k]),
       .core_clk        (core_clk_root),
@@ -177,6 +179,7 @@ module d2dx_port (
       .read_clear      (rx_read_clear),
       .read_enable     (rx_read_enable),
       .not_empty       (rx_lane_not_empty[k]),
+      .two_entries     (rx_lane_two_entries[k]),
       .read_word       (rx_read_word[k]),
       .delay_sel       (rx_delay_sel[k]),
       .lane_word       (rx_lane_word[k]),
@@ -191,7 +194,7 @@ module d2dx_port (
       .write_clear     (tx_write_clear),
       .write_enable    (tx_write_enable[k]),
       .write_word      (tx_write_word[k]),
-      .full            (tx_lane_full[k]),
+      .free            (tx_lane_free[k]),
       .tx_clk          (tx_clk_root),
       .tx_rst_sync_n   (tx_rst_sync_n),
       .core_rst_seen_n (core_rst_seen_tx_n),
@@ -235,6 +238,7 @@ module d2dx_port (
     .link_down      (link_down),
     .rx_lost        (rx_lost),
     .not_empty      (rx_lane_not_empty),
+    .two_entries    (rx_lane_two_entries),
     .read_enable    (rx_read_enable),
     .read_clear     (rx_read_clear),
     .rx_in_reset    (rx_in_reset),
@@ -343,10 +347,8 @@ module d2dx_port (
   d2dx_tx_path u_tx_path (
     .clk                 (core_clk_root),
     .rst_n               (core_rst_sync_n),
-    .scan_en             (scan_en),
     .link_state          (link_state),
     .link_down           (link_down),
-    .link_up_pulse       (link_up_pulse),
     .seq_reset           (seq_reset),
     .tx_in_reset         (tx_in_reset),
     .train_aligned       (tx_train_aligned),
@@ -368,7 +370,7 @@ module d2dx_port (
     .flit_start          (tx_flit_start),
     .shift_refused       (script_shift_refused),
     .lane_shift          (tx_lane_shift),
-    .lane_full           (tx_lane_full),
+    .lane_free           (tx_lane_free),
     .lane_write_enable   (tx_write_enable),
     .lane_write_word     (tx_write_word),
     .lane_write_clear    (tx_write_clear),
@@ -525,7 +527,6 @@ module d2dx_port (
     .capture_done_event   (capture_done_event),
     .script_done_event    (script_done_event),
     .link_up_event        (link_up_pulse),
-    .link_down_event      (link_down),
     .credit_available     (credit_available),
     .tx_flit_count        (tx_flit_count),
     .tx_data_count        (tx_data_count),

@@ -1,0 +1,243 @@
+// Receive lane front end
+
+module d2dx_rx_lane
+  import d2dx_pkg::*;
+(
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic        core_rst_n,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic [15:0] rx_data,
+  input  logic        rx_valid,
+  input  logic        core_clk,
+  input  logic        core_rst_sync_n,
+  input  logic        read_clear,
+  input  logic        read_enable,
+  output logic        not_empty,
+  output logic        two_entries,
+  output logic [16:0] read_word,
+  input  logic [3:0]  delay_sel,
+  output logic [16:0] lane_word,
+  output logic        overflow
+);
+
+  localparam int DELAY_REGS = DESKEW_TAPS - 1;
+
+  function automatic logic [4:0] to_gray(input logic [4:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [4:0] from_gray(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // rx_clk side resets
+  logic rx_rst_sync_n;
+  logic core_rst_seen_n;
+  logic write_rst_n;
+
+  d2dx_reset_sync u_rx_rst_sync (
+    .clk        (rx_clk),
+    .rst_n      (rx_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (rx_rst_sync_n)
+  );
+
+  d2dx_sync u_core_rst_seen_sync (
+    .clk (rx_clk),
+    .d   (core_rst_n),
+    .q   (core_rst_seen_n)
+  );
+
+  assign write_rst_n = rx_rst_sync_n & core_rst_seen_n;
+
+  // input register
+  logic [16:0] in_word;
+
+  always_ff @(posedge rx_clk) begin
+    if (!write_rst_n) begin
+      in_word <= '0;
+    end else begin
+      in_word <= {rx_valid, rx_data};
+    end
+  end
+
+  // elastic buffer write side
+  logic [16:0] entry_word [RX_EB_DEPTH];
+  logic [4:0]  wr_ptr;
+  logic [4:0]  wr_gray;
+  logic [4:0]  rd_gray;
+  logic [4:0]  rd_gray_rx;
+  logic        full;
+  logic        overflow_toggle;
+
+  d2dx_sync #(.WIDTH(5)) u_rd_gray_sync (
+    .clk (rx_clk),
+    .d   (rd_gray),
+    .q   (rd_gray_rx)
+  );
+
+  // Full means the writer is exactly one buffer ahead. In Gray code that
+  // is the read pointer with its two top bits inverted.
+  assign full = wr_gray == {~rd_gray_rx[4:3], rd_gray_rx[2:0]};
+
+  always_ff @(posedge rx_clk) begin
+    if (!write_rst_n) begin
+      wr_ptr <= '0;
+      wr_gray <= '0;
+    end else if (!full) begin
+      wr_ptr <= wr_ptr + 5'd1;
+      wr_gray <= to_gray(wr_ptr + 5'd1);
+    end
+  end
+
+  // one clock gate per entry in place of a load mux on every bit
+  for (genvar i = 0; i < RX_EB_DEPTH; i++) begin : gen_entry
+    logic        entry_clk;
+    logic [16:0] entry;
+
+    d2dx_clock_gate u_entry_gate (
+      .clk       (rx_clk),
+      .enable    (write_rst_n && !full && wr_ptr[3:0] == 4'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= in_word;
+    end
+
+    assign entry_word[i] = entry;
+  end
+
+  // The toggle is cleared by the core reset alone. An rx reset leaves it
+  // as it is, so the core side sees no false overflow edge.
+  always_ff @(posedge rx_clk) begin
+    if (!core_rst_seen_n) begin
+      overflow_toggle <= 1'b0;
+    end else if (write_rst_n && full) begin
+      overflow_toggle <= !overflow_toggle;
+    end
+  end
+
+  // write pointer into core_clk
+  logic [4:0] wr_gray_core;
+  logic [4:0] occupancy;
+
+  d2dx_sync #(.WIDTH(5)) u_wr_gray_sync (
+    .clk (core_clk),
+    .d   (wr_gray),
+    .q   (wr_gray_core)
+  );
+
+  // occupancy for the hub's read decision
+  logic [4:0] rd_ptr;
+
+  assign occupancy = from_gray(wr_gray_core) - rd_ptr;
+  assign not_empty = occupancy != 5'd0;
+  assign two_entries = occupancy[4:1] != 4'd0;
+
+  // drain after an overflow
+  // The lockstep read keeps the fill difference between lanes, so a lane
+  // that overflowed would stay full. It reads on its own in the hub's idle
+  // cycles until three entries are left, which lets the link retrain
+  // without an rx reset. It never takes the last entry before a read that
+  // the hub may already have decided.
+  logic draining;
+  logic drain_read;
+
+  assign drain_read = draining && !read_enable && two_entries;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n || read_clear) begin
+      draining <= 1'b0;
+    end else if (overflow) begin
+      draining <= 1'b1;
+    end else if (occupancy < 5'd4) begin
+      draining <= 1'b0;
+    end
+  end
+
+  // read side
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n || read_clear) begin
+      rd_ptr <= '0;
+      rd_gray <= '0;
+    end else if (read_enable || drain_read) begin
+      rd_ptr <= rd_ptr + 5'd1;
+      rd_gray <= to_gray(rd_ptr + 5'd1);
+    end
+  end
+
+  // deskew delay line
+  logic [16:0] head_word;
+  logic [16:0] delay_word [DELAY_REGS];
+  logic [16:0] tap_word;
+
+  assign head_word = entry_word[rd_ptr[3:0]];
+
+  logic delay_clk;
+
+  d2dx_clock_gate u_delay_gate (
+    .clk       (core_clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay_word[0] <= head_word;
+    for (int i = 1; i < DELAY_REGS; i++) begin
+      delay_word[i] <= delay_word[i-1];
+    end
+  end
+
+  logic [16:0] taps [DESKEW_TAPS];
+
+  always_comb begin
+    taps[0] = head_word;
+    for (int i = 1; i < DESKEW_TAPS; i++) begin
+      taps[i] = delay_word[i-1];
+    end
+  end
+
+  assign tap_word = taps[delay_sel];
+
+  assign read_word = delay_word[0];
+
+  // lane output register, idle when no read
+  always_ff @(posedge core_clk) begin
+    if (read_enable) begin
+      lane_word <= tap_word;
+    end else begin
+      lane_word <= '0;
+    end
+  end
+
+  // overflow event into core_clk
+  logic overflow_toggle_core;
+  logic overflow_toggle_seen;
+
+  d2dx_sync u_overflow_sync (
+    .clk (core_clk),
+    .d   (overflow_toggle),
+    .q   (overflow_toggle_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      overflow_toggle_seen <= 1'b0;
+      overflow <= 1'b0;
+    end else begin
+      overflow_toggle_seen <= overflow_toggle_core;
+      overflow <= overflow_toggle_core ^ overflow_toggle_seen;
+    end
+  end
+
+endmodule

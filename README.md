@@ -1,0 +1,71 @@
+# Gwadar-D2DX
+
+Gwadar-D2DX is one port of a die-to-die link exerciser: one side of a
+256-byte flit adapter over an x16 module, with CRC per flit, go-back-N
+replay with ack and nak in the flit header, credits for four protocol
+queues, a script engine that injects faults at programmed flit numbers,
+and capture of received beats. It is the flat block `d2dx_port`, written
+in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
+1.0625 GHz core clock, with 16 fakeram macros.
+
+![Placed layout](runs/layout_placed.png)
+
+The design is **not signed off**. This is the trial netlist: the RTL,
+testbench, models, constraints and the flow through placement are in; the
+open items are listed below and in `tb/pending` and `signoff/pending`.
+
+## Targets and results
+
+Figures come from commit `FIGURE_COMMIT` unless a row says otherwise. Runs
+are described in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, weaker direction | at least 32.0 GB/s | TBD | bench `test=workload` |
+| Lane pin to destriped beat | at most 10 core cycles | TBD | bench `test=latency` |
+| Nak to first replayed beat | at most 8 core cycles | TBD | bench `test=latency` |
+| Setup slack at SS after placement | within about 5% of 941 ps (-47 ps) | TBD | runs/trial_place.rst |
+| Cells after synthesis | 100,000 planned ceiling | TBD | runs/trial_synthesis.rst |
+| Utilization over the L-shaped core | 52% | TBD | runs/trial_place.rst |
+| Gray bus launch to first stage | at most 600 ps | not measured yet | |
+| Clock skew and insertion | 80 ps, 350 ps | not built yet | |
+| Static IR drop | at most 3% | not measured yet | |
+| SLVT share | at most 35% of cells | not measured yet | |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface, integration notes and design review table in
+  `doc/`.
+- Python reference model with its tests, and Murphi models of the replay,
+  ack/nak and credit protocol and of the nak-to-replay pipeline.
+- RTL of every unit at full size, with `DESKEW_DEPTH` set to 6.
+- Constraints for modes `func` and `shift`, the flow hooks through
+  placement, and the floorplan check.
+
+Open:
+
+- Bench runs that fail on the design stand in `tb/pending` with their
+  cause.
+- Setup timing after placement is short of the target (see
+  runs/trial_place.rst).
+- Scan insertion, clock trees, routing, GDS and a full sign-off run have
+  not been made.
+
+## Using the repository
+
+You need the tools of this machine: OpenROAD-flow-scripts with the ASAP7
+platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator 5,
+Python 3.11 with pytest, and the sign-off command `signoff`, which is the
+project's sign-off tool. `make model` also needs Rumur.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | The test command that CI runs: pytest, `signoff run --only lock,design,bench`, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make place` | Synthesis, floorplan and placement in `build/orfs` |
+| `make model` | The Murphi models and their broken copies, outside CI |
+| `make signoff` | The whole flow and a full sign-off run |
+
+The design has one level, so flat timing across a hierarchy does not
+apply to it.
