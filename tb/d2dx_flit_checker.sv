@@ -217,6 +217,11 @@ module d2dx_flit_checker (
         prbs_kept.state = peek.state;
         unsent_flits++;
         note_unsent(header);
+      end else if (flit_payload(flit)[0] == flit_payload(expected)[0]) begin
+        // A flit begun before the link went down took the old sequence, so
+        // the reloaded generator still starts with the next new flit.
+        partial_flit(flit, expected, header);
+        prbs_kept.state = peek.state;
       end else begin
         unsent_allowed = 0;
       end
@@ -251,6 +256,17 @@ module d2dx_flit_checker (
       window_last = cycle;
       window_flits++;
     end
+  endfunction
+
+  // Report a flit begun before the link went down and finished with other beats
+  function automatic void partial_flit(flit_t flit, flit_t expected, header_t header);
+    string beats;
+    beats = "";
+    for (int b = 0; b < FLIT_BEATS; b++) begin
+      beats = {beats, (flit_payload(flit)[b] == flit_payload(expected)[b]) ? "c" : "-"};
+    end
+    fail($sformatf("DATA flit %0d was begun before the link went down and carries other beats after that point (beats against the old sequence: %s)",
+                   header.seq, beats));
   endfunction
 
   function automatic void note_unsent(header_t header);

@@ -188,8 +188,18 @@ module d2dx_port_tb;
   end
 
   // Time of the edge whose time stamp is given
+  //
+  // Scale by 1ps because the bench runs in a 1ns time unit, and a bare
+  // picosecond count would read as nanoseconds.
   function automatic realtime stamp_time(logic [31:0] stamp);
-    return real'(core_edge_ps(longint'(edge_zero) + longint'(stamp) + 1));
+    return real'(core_edge_ps(longint'(edge_zero) + longint'(stamp) + 1)) * 1ps;
+  endfunction
+
+  // Extend a 24-bit capture stamp to the latest count at or before now
+  function automatic logic [31:0] capture_stamp(logic [23:0] low);
+    logic [31:0] now_stamp;
+    now_stamp = 32'(core_index - edge_zero - 1);
+    return now_stamp - 32'(24'(now_stamp[23:0] - low));
   endfunction
 
   function automatic real core_period_ps();
@@ -205,7 +215,7 @@ module d2dx_port_tb;
   endfunction
 
   function automatic void note(string text);
-    $display("[%0t ns] %s", longint'($realtime / 1ns), text);
+    $display("[%0d ns] %s", longint'($realtime / 1ns), text);
   endfunction
 
   task automatic finish_bench();
@@ -544,6 +554,22 @@ module d2dx_port_tb;
     fail($sformatf("%s: link not up after %0d ns (STATUS 0x%08h)", what, timeout_ns, status));
   endtask
 
+  // Wait for a new entry into UP, since UP may still show before a shift reaches the far side
+  task automatic wait_link_retrained(input int timeout_ns, input string what);
+    logic [31:0] events;
+    longint start;
+    start = now_ps();
+    do begin
+      wait_ns(20);
+      reg_read(REG_EVENT_STATUS, events);
+    end while (!events[EVENT_LINK_UP] && now_ps() - start < longint'(timeout_ns) * 1000);
+    if (!events[EVENT_LINK_UP]) begin
+      fail($sformatf("%s: link not up again after %0d ns (EVENT_STATUS 0x%08h)", what, timeout_ns, events));
+      return;
+    end
+    wait_link_up(timeout_ns, what);
+  endtask
+
   task automatic start_traffic();
     reg_write(REG_CONTROL, CONTROL_LINK_ENABLE | CONTROL_TX_DATA_ENABLE | CONTROL_ALL_QUEUES);
   endtask
@@ -725,7 +751,7 @@ module d2dx_port_tb;
         fail($sformatf("%s: captured beat %0d is not in the receive stream", what, entry));
         continue;
       end
-      edge_time = stamp_time(stamp_word & 32'h00FF_FFFF);
+      edge_time = stamp_time(capture_stamp(stamp_word[23:0]));
       for (int k = 0; k < LANES; k++) begin
         latency = (edge_time / 1ps - phy.word_pin_time(k, index) / 1ps) / core_period_ps();
         if (latency < 2.0) begin
@@ -1288,7 +1314,9 @@ module d2dx_port_tb;
     int state;
     int cycles;
     int largest_skew;
-    largest_skew = 8000;
+
+    // Keep the wire skew within DESKEW_DEPTH beats so that a full shift of lane 0 stays in range
+    largest_skew = DESKEW_DEPTH * 1000;
     void'($value$plusargs("largest_skew_ps=%d", largest_skew));
     for (int k = 0; k < LANES; k++) begin
       skews[k] = random_range(0, largest_skew);
@@ -1306,7 +1334,7 @@ module d2dx_port_tb;
     scoreboard.expect_shift(0, DESKEW_DEPTH / 2);
     script_start();
     wait_script_done(4000, "half shift");
-    wait_link_up(4000, "half shift");
+    wait_link_retrained(4000, "half shift");
     wait_flits(20);
     expect_read(REG_LANE_SHIFT_LO, 32'(DESKEW_DEPTH / 2), "half shift");
     settle_and_check("half shift", 1);
@@ -1321,7 +1349,7 @@ module d2dx_port_tb;
     scoreboard.expect_shift(0, DESKEW_DEPTH);
     script_start();
     wait_script_done(4000, "full shift");
-    wait_link_up(3000, "full shift");
+    wait_link_retrained(3000, "full shift");
     reg_read(REG_LANE_SHIFT_LO, shift_low);
     if (shift_low[3:0] != 4'(DESKEW_DEPTH)) begin
       fail($sformatf("LANE_SHIFT_LO 0x%08h after a shift of %0d", shift_low, DESKEW_DEPTH));
@@ -1335,8 +1363,14 @@ module d2dx_port_tb;
     script_stop();
     link_state(state, status);
     if (state != LINK_UP) begin
+      logic [31:0] delay_low;
+      logic [31:0] delay_high;
+      reg_read(REG_LANE_DELAY_LO, delay_low);
+      reg_read(REG_LANE_DELAY_HI, delay_high);
+      fail($sformatf("full shift: link not up (STATUS 0x%08h, taps 0x%08h%08h)", status, delay_high, delay_low));
+
       // recover with a tx reset so that the later cases still run
-      note("full shift: link down, clearing the shift with a tx reset");
+      note("full shift: clearing the shift with a tx reset");
       pulse_tx_reset("recover from the full shift");
       settle_and_check("after the full shift", 1);
     end else begin
@@ -1382,6 +1416,7 @@ module d2dx_port_tb;
       what = $sformatf("nak during a %0d-beat shift %0d flits later", beats, distance);
       pulse_tx_reset(what);
       wait_flits(20);
+      clear_events();
       script_entry(0, 20, script_high(ACTION_CORRUPT, 6, 1, 16'h0040, 0));
       script_entry(1, 20 + distance, script_high(ACTION_SHIFT, 0, 0, 0, beats));
       script_entry(2, 0, script_high(ACTION_END, 0, 0, 0, 0));
@@ -1389,7 +1424,7 @@ module d2dx_port_tb;
       scoreboard.expect_shift(0, beats);
       script_start();
       wait_script_done(4000, what);
-      wait_link_up(3000, what);
+      wait_link_retrained(3000, what);
       wait_flits(40);
       settle_and_check(what, 1);
       script_stop();
