@@ -113,8 +113,8 @@ DATA beat takes the next 256 bits of the sequence, the first one in bit
 255 and the last in bit 0. The header and CRC fields then overwrite their
 bits. The generator is seeded from ``PRBS_SEED``: seed bit 30 is
 s[-31] and seed bit 0 is s[-1]. A seed of zero is replaced by all ones. The
-generator is loaded while ``CONTROL.LINK_ENABLE`` is 0 and by the core
-reset, and it advances only on new DATA beats, so a replayed flit carries
+generator is loaded while ``CONTROL.LINK_ENABLE`` is 0 (once a DATA flit
+in progress is finished) and by the core reset, and it advances only on new DATA beats, so a replayed flit carries
 the payload that it first had.
 
 CRC

@@ -171,7 +171,6 @@ module d2dx_port (
       .rx_rst_n        (rx_rst_n),
       .core_rst_n      (core_rst_n),
       .scan_mode       (scan_mode),
-      .scan_en         (scan_en),
       .rx_data         (rx_data[16*k +: 16]),
       .rx_valid        (rx_valid[k]),
       .core_clk        (core_clk_root),

@@ -51,22 +51,48 @@ module d2dx_retry_ctrl
   output logic [31:0] replay_time
 );
 
-  // received header fields
-  logic [1:0] rx_type;
-  logic [1:0] rx_queue;
-  logic [7:0] rx_seq;
+  // received header fields, for the ack and nak in the cycle of the CRC pass
+  logic       rx_reserved_type;
   logic [1:0] rx_ack_type;
   logic [7:0] rx_ack_seq;
-  logic [7:0] rx_total [4];
 
-  assign rx_type = rx_flit_header[1:0];
-  assign rx_queue = rx_flit_header[3:2];
-  assign rx_seq = rx_flit_header[11:4];
+  assign rx_reserved_type = rx_flit_header[1];
   assign rx_ack_type = rx_flit_header[13:12];
   assign rx_ack_seq = rx_flit_header[21:14];
 
-  for (genvar q = 0; q < 4; q++) begin : gen_rx_total
-    assign rx_total[q] = rx_flit_header[22+8*q +: 8];
+  // received flit, held one cycle for the receive sequence and credit updates
+  // Acceptance, the returned totals and the far totals act one cycle after the
+  // CRC pass to keep the sequence compare and the increment out of the header's
+  // arrival cycle. The nak cannot wait, because it goes straight to the
+  // flit-start decision.
+  logic       held_done;
+  logic       held_crc_ok;
+  logic [1:0] held_type;
+  logic [1:0] held_queue;
+  logic [7:0] held_seq;
+  logic [1:0] held_ack_type;
+  logic [7:0] held_total [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || seq_reset) begin
+      held_done <= 1'b0;
+    end else begin
+      held_done <= rx_flit_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_crc_ok <= rx_flit_crc_ok;
+    held_type <= rx_flit_header[1:0];
+    held_queue <= rx_flit_header[3:2];
+    held_seq <= rx_flit_header[11:4];
+    held_ack_type <= rx_flit_header[13:12];
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : gen_held_total
+    always_ff @(posedge clk) begin
+      held_total[q] <= rx_flit_header[22+8*q +: 8];
+    end
   end
 
   // transmit sequence state
@@ -95,21 +121,22 @@ module d2dx_retry_ctrl
 
   // classify the received flit
   logic       rx_pass;
+  logic       rx_good;
   logic       rx_fail;
   logic       rx_protocol_error;
-  logic       rx_good;
   logic       rx_data;
   logic [7:0] rx_ahead;
   logic       rx_accept;
   logic       rx_gap;
 
   assign rx_pass = rx_flit_done && rx_flit_crc_ok;
-  assign rx_fail = rx_flit_done && !rx_flit_crc_ok;
-  assign rx_protocol_error = rx_pass && (rx_type[1] || rx_ack_type == 2'd3);
-  assign rx_good = rx_pass && !rx_protocol_error;
-  assign rx_data = rx_good && rx_type == TYPE_DATA;
-  assign rx_ahead = rx_seq - eseq;
-  assign rx_accept = rx_data && rx_ahead == '0;
+  assign rx_good = rx_pass && !rx_reserved_type && rx_ack_type != 2'd3;
+
+  assign rx_fail = held_done && !held_crc_ok;
+  assign rx_protocol_error = held_done && held_crc_ok && (held_type[1] || held_ack_type == 2'd3);
+  assign rx_data = held_done && held_crc_ok && !rx_protocol_error && held_type == TYPE_DATA;
+  assign rx_ahead = held_seq - eseq;
+  assign rx_accept = rx_data && held_seq == eseq;
   assign rx_gap = rx_fail || (rx_data && rx_ahead != '0 && !rx_ahead[7]);
 
   // acks and naks from the far side
@@ -310,11 +337,11 @@ module d2dx_retry_ctrl
         far_total[q] <= '0;
         consumed[q] <= '0;
       end else begin
-        if (rx_accept && rx_queue == 2'(q)) begin
+        if (rx_accept && held_queue == 2'(q)) begin
           returned[q] <= returned[q] + 8'd1;
         end
-        if (rx_good) begin
-          far_total[q] <= rx_total[q];
+        if (held_done && held_crc_ok && !rx_protocol_error) begin
+          far_total[q] <= held_total[q];
         end
         if (start_data && data_queue == 2'(q)) begin
           consumed[q] <= consumed[q] + 8'd1;
@@ -418,7 +445,7 @@ module d2dx_retry_ctrl
       nak_sent <= 1'b0;
     end else begin
       data_started <= start_data && !seq_reset;
-      rx_passed <= rx_pass;
+      rx_passed <= held_done && held_crc_ok;
       rx_accepted <= rx_accept && !seq_reset;
       nak_sent <= header_built && nak_pending && !seq_reset;
     end

@@ -7,7 +7,6 @@ module d2dx_rx_lane
   input  logic        rx_rst_n,
   input  logic        core_rst_n,
   input  logic        scan_mode,
-  input  logic        scan_en,
   input  logic [15:0] rx_data,
   input  logic        rx_valid,
   input  logic        core_clk,
@@ -69,7 +68,7 @@ module d2dx_rx_lane
   end
 
   // elastic buffer write side
-  logic [16:0] entry_word [RX_EB_DEPTH];
+  logic [RX_EB_DEPTH-1:0][16:0] entry;
   logic [4:0]  wr_ptr;
   logic [4:0]  wr_gray;
   logic [4:0]  rd_gray;
@@ -97,23 +96,10 @@ module d2dx_rx_lane
     end
   end
 
-  // one clock gate per entry in place of a load mux on every bit
-  for (genvar i = 0; i < RX_EB_DEPTH; i++) begin : gen_entry
-    logic        entry_clk;
-    logic [16:0] entry;
-
-    d2dx_clock_gate u_entry_gate (
-      .clk       (rx_clk),
-      .enable    (write_rst_n && !full && wr_ptr[3:0] == 4'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= in_word;
+  always_ff @(posedge rx_clk) begin
+    if (write_rst_n && !full) begin
+      entry[wr_ptr[3:0]] <= in_word;
     end
-
-    assign entry_word[i] = entry;
   end
 
   // The toggle is cleared by the core reset alone. An rx reset leaves it
@@ -177,28 +163,21 @@ module d2dx_rx_lane
 
   // deskew delay line
   logic [16:0] head_word;
-  logic [16:0] delay_word [DELAY_REGS];
+  logic [DELAY_REGS-1:0][16:0] delay_word;
   logic [16:0] tap_word;
 
-  assign head_word = entry_word[rd_ptr[3:0]];
+  assign head_word = entry[rd_ptr[3:0]];
 
-  logic delay_clk;
-
-  d2dx_clock_gate u_delay_gate (
-    .clk       (core_clk),
-    .enable    (read_enable),
-    .scan_en   (scan_en),
-    .gated_clk (delay_clk)
-  );
-
-  always_ff @(posedge delay_clk) begin
-    delay_word[0] <= head_word;
-    for (int i = 1; i < DELAY_REGS; i++) begin
-      delay_word[i] <= delay_word[i-1];
+  always_ff @(posedge core_clk) begin
+    if (read_enable) begin
+      delay_word[0] <= head_word;
+      for (int i = 1; i < DELAY_REGS; i++) begin
+        delay_word[i] <= delay_word[i-1];
+      end
     end
   end
 
-  logic [16:0] taps [DESKEW_TAPS];
+  logic [DESKEW_TAPS-1:0][16:0] taps;
 
   always_comb begin
     taps[0] = head_word;

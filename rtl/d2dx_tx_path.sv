@@ -65,6 +65,7 @@ module d2dx_tx_path
   logic        resume;
   logic        start_data;
   logic        start_replay;
+  logic        data_flit_open;
   logic        replay_now;
   logic [5:0]  replay_slot;
   logic        replay_first;
@@ -185,6 +186,7 @@ module d2dx_tx_path
     .resume             (resume),
     .start_data         (start_data),
     .start_replay       (start_replay),
+    .data_flit_open     (data_flit_open),
     .issue_valid        (issue_valid),
     .issue_train        (issue_train),
     .issue_flit         (issue_flit),
@@ -202,11 +204,14 @@ module d2dx_tx_path
   );
 
   // payload, reloaded while the link is disabled by software
+  // The reload waits for the end of a new DATA flit in progress. LINK_ENABLE
+  // falls a cycle or two before link_down, and a flit stalled on lane room in
+  // that gap would otherwise finish into the replay buffer with seed beats.
   d2dx_prbs u_prbs (
     .clk     (clk),
     .rst_n   (rst_n),
     .seed    (prbs_seed),
-    .load    (!link_enable),
+    .load    (!link_enable && !data_flit_open),
     .advance (issue_data),
     .beat    (prbs_beat)
   );

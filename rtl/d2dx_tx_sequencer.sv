@@ -29,6 +29,7 @@ module d2dx_tx_sequencer
   output logic        resume,
   output logic        start_data,
   output logic        start_replay,
+  output logic        data_flit_open,
   output logic        issue_valid,
   output logic        issue_train,
   output logic        issue_flit,
@@ -153,6 +154,9 @@ module d2dx_tx_sequencer
   assign new_corrupt = script_due && script_action == ACTION_CORRUPT;
   assign new_withhold = script_due && script_action == ACTION_WITHHOLD;
   assign withheld = new_withhold ? script_flits != '0 : withhold_left != '0;
+
+  // new DATA flit between its first and last beat
+  assign data_flit_open = phase == PHASE_FLIT && flit_data;
 
   // beat issued to the pipeline
   assign start_replay = flit_begin && replay_now;
