@@ -85,7 +85,8 @@ and the miss stands in ``tb/pending`` or ``signoff/pending``.
        core side; FIFO depth the next power of two at or above
        ``DESKEW_DEPTH`` + 8.
      - Bench ``test=shift`` (largest skew, shift of ``DESKEW_DEPTH`` under
-       traffic, no overflow, no unscripted CRC error)
+       traffic, no overflow, no unscripted CRC error); fails today, since a
+       full-depth shift is not retrained (``tb/pending``)
    * - DR9
      - The cell ceiling of 100,000 is twice the estimate.
      - raised as serious, no change
@@ -112,7 +113,9 @@ and the miss stands in ``tb/pending`` or ``signoff/pending``.
      - A training handshake: CRC failures in a row, an alignment error or
        received markers start a new search; each side sends training until
        both report alignment; training keeps the FIFOs and the shift.
-     - Bench ``test=partner`` and ``test=shift``; model lane-shift test
+     - Bench ``test=partner`` (passes: far-side shift, far-side tx reset
+       alone, far-side core reset) and ``test=shift`` (fails for a shift of
+       the full ``DESKEW_DEPTH``, ``tb/pending``); model lane-shift test
    * - R2
      - An rx or tx reset synchronizer in the core asserted
        asynchronously and split link-down logic from the sequence state
@@ -128,7 +131,8 @@ and the miss stands in ``tb/pending`` or ``signoff/pending``.
      - serious
      - Lockstep reading on tx_clk: every lane idles when any is empty, so
        no lane drains alone and the shift holds.
-     - Bench ``test=shift`` (nak at the maximum shift)
+     - Bench ``test=shift`` (nak at the maximum shift; not reached while
+       the full-depth shift is not retrained)
    * - R4
      - An AXI access in flight when cfg_rst_n asserts cannot end with
        SLVERR, since the reset clears the response state.
@@ -147,8 +151,8 @@ and the miss stands in ``tb/pending`` or ``signoff/pending``.
      - A two-beat release offset with a repeater register pushed the
        receive latency to 10.26 cycles.
      - moderate
-     - The offset counted in the latency table, the repeater allowance
-       withdrawn.
+     - The offset and the read decision register counted in the latency
+       table (9.26 cycles worst case), the repeater allowance withdrawn.
      - Bench ``test=latency`` at the worst release offset
    * - R7
      - Identical 16-beat training blocks let the alignment search pair one

@@ -181,7 +181,10 @@ and the full decision), so the depth is the next power of two at or above
 ``DESKEW_DEPTH`` + 8: 16 for a depth of 8 or less, 32 above it. A replay
 gap does not add to this, because lockstep reading stops every lane
 together when any lane runs empty, so the shifted lane does not drain
-alone.
+alone. The round trip leaves out the beats in flight in the builder's
+pipeline (about 5), so with one lane shifted by the whole ``DESKEW_DEPTH``
+of 6 the link carries 0.854 beats per tx_clk cycle instead of 1. Full rate
+holds for a total shift of up to 4 beats.
 
 Receive path
 ------------
@@ -557,6 +560,8 @@ core cycles.
      - 2.13 (two rx cycles)
    * - Phase to the first synchronizer stage, then the second stage
      - up to 1, then 1
+   * - Read decision register in the hub
+     - 1
    * - Lockstep read into the lane output register
      - 1
    * - Deskew delay at its minimum (tap 0)
@@ -606,5 +611,7 @@ Sizing
 
 ``DESKEW_DEPTH`` (6 to 12, planned 8) is the sizing parameter. Each step
 adds 272 flops (17 bits in 16 lanes) and their read muxes, and a depth above
-8 doubles the transmit FIFOs. The value chosen and the cell counts that
-decided it are recorded with the first synthesis run.
+8 doubles the transmit FIFOs. Synthesis gave 77,587 cells at a depth of 8
+and 75,662 at 6, both well above the planned 50,000, so the depth is 6,
+the value nearest the plan. The skew range is then 6 beats (96 UI) of
+wire skew, plus two beats of reset release offset.
