@@ -155,9 +155,10 @@ new CRC. The flit types at each flit boundary are chosen in this order:
 
 The transmit FIFOs are read in lockstep in the tx_clk domain: all 16 lanes
 give a word in the same tx_clk cycle when every FIFO holds one, and all 16
-lanes send an idle word (``tx_valid`` low, data zero) otherwise. Lockstep
-reading keeps the lanes' relative offsets through every stall, replay gap
-and rate-matching idle.
+lanes send an idle word (``tx_valid`` low, data zero) otherwise. A lane
+that has been shifted by N beats follows the lockstep read decision N
+tx_clk cycles late, so that it stays N beats late in time, as wire skew
+would be, through every stall, replay gap and rate-matching idle.
 
 Lane shift
 ~~~~~~~~~~
@@ -165,7 +166,8 @@ Lane shift
 A script entry can delay one lane by N whole beats. The shift is made at
 a flit boundary, before the flit that the entry names: the builder stalls
 for N cycles and writes N idle entries into that lane's FIFO alone. The
-lane then stays N beats late until a tx or core reset empties the FIFOs.
+lane then stays N beats late, in time and not only in words, until a tx
+or core reset empties the FIFOs.
 Shifts add up per lane, and a shift that would take a lane's total above
 ``DESKEW_DEPTH`` is refused (``SCRIPT_ERROR``) and not made, since that
 is the far side's whole correction range. Training does not clear the
@@ -179,9 +181,9 @@ depth - N entries. These must cover the pointer round trip of about 8
 entries (write, two tx_clk synchronizer stages, read, two core_clk stages
 and the full decision), so the depth is the next power of two at or above
 ``DESKEW_DEPTH`` + 8: 16 for a depth of 8 or less, 32 above it. A replay
-gap does not add to this, because lockstep reading stops every lane
-together when any lane runs empty, so the shifted lane does not drain
-alone. The round trip leaves out the beats in flight in the builder's
+gap does not add to this, because the lockstep read stops every lane
+when any lane runs empty, and the shifted lane stops the same number of
+cycles later, so it does not drain alone. The round trip leaves out the beats in flight in the builder's
 pipeline (about 5), so with one lane shifted by the whole ``DESKEW_DEPTH``
 of 6 the link carries 0.854 beats per tx_clk cycle instead of 1. Full rate
 holds for a total shift of up to 4 beats.

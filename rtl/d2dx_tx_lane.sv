@@ -19,6 +19,7 @@ module d2dx_tx_lane
 );
 
   localparam int PTR_BITS = TX_FIFO_ADDR + 1;
+  localparam int HISTORY_BITS = $clog2(DESKEW_DEPTH);
 
   typedef logic [PTR_BITS-1:0] pointer_t;
 
@@ -53,6 +54,9 @@ module d2dx_tx_lane
   pointer_t tx_level;
   logic     read_reset;
   logic     reported;
+  logic     lane_read;
+  logic [3:0] lag;
+  logic [DESKEW_DEPTH-1:0] read_history;
 
   assign wr_ptr_next = wr_ptr + pointer_t'(write_enable);
 
@@ -118,13 +122,37 @@ module d2dx_tx_lane
   // report a word to the lockstep read
   // The read decided from last cycle's report may still be pending, so a lane
   // that reported a word last cycle needs two to report again.
+  // A late lane holds every word that the others have reported, because the
+  // builder writes all lanes in the same cycle, so it only follows.
   always_comb begin
-    if (read_reset || tx_level == '0 || tx_level > pointer_t'(TX_FIFO_DEPTH)) begin
+    if (read_reset || tx_level > pointer_t'(TX_FIFO_DEPTH)) begin
+      not_empty = 1'b0;
+    end else if (lag != '0) begin
+      not_empty = 1'b1;
+    end else if (tx_level == '0) begin
       not_empty = 1'b0;
     end else if (reported) begin
       not_empty = tx_level > pointer_t'(1);
     end else begin
       not_empty = 1'b1;
+    end
+  end
+
+  // follow the lockstep read, late by the lane's shift
+  // Each shift entry read makes the lane follow the read decisions one cycle
+  // later. A stall then reaches this lane as many cycles after the others, so
+  // the lane is late by a fixed time and not by a count of words.
+  assign lane_read = (lag == '0) ? read_enable : read_history[HISTORY_BITS'(lag - 4'd1)];
+
+  always_ff @(posedge tx_clk) begin
+    if (read_reset) begin
+      read_history <= '0;
+      lag <= '0;
+    end else begin
+      read_history <= {read_history[DESKEW_DEPTH-2:0], read_enable};
+      if (lane_read && !entry[rd_ptr[TX_FIFO_ADDR-1:0]][16] && lag != 4'(DESKEW_DEPTH)) begin
+        lag <= lag + 4'd1;
+      end
     end
   end
 
@@ -138,7 +166,7 @@ module d2dx_tx_lane
       tx_data <= '0;
     end else begin
       reported <= not_empty;
-      if (read_enable) begin
+      if (lane_read) begin
         rd_ptr <= rd_ptr + pointer_t'(1);
         rd_gray <= to_gray(rd_ptr + pointer_t'(1));
         tx_valid <= entry[rd_ptr[TX_FIFO_ADDR-1:0]][16];
