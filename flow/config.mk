@@ -53,7 +53,7 @@ export CORE_UTILIZATION_TARGET = 52
 export CORE_UTILIZATION_BAND = 6
 export MACRO_CHANNEL = 10.8
 export LANE_PITCH = 12.0
-export LANE_DENSITY = 0.50
+export LANE_DENSITY = 0.60
 
 # Hub units by instance name pattern, for an optional placement guide at the
 # notch corner. It is off while empty, because its members are mapped into

@@ -1,0 +1,182 @@
+Gwadar-D2DX implementation
+==========================
+
+``d2dx_port`` is implemented flat on ASAP7 in OpenROAD-flow-scripts, with
+the project's Tcl hooks in ``flow/`` and the constraints in
+``constraints/``. This document gives the floorplan, the power grid, the
+clocking and the main sizes and margins, and how each was derived. Figures
+that come from a run name it; the runs are in ``runs/``.
+
+Outline
+-------
+
+The block's bounding box is 319.68 x 211.68 um, about 1.5 to 1, on a
+2.16 um grid that is common to the rows (0.27 um), the sites (0.054 um)
+and the M4 and M5 tracks (0.048 um). The core is inset by 2.16 um. The
+PHY's clock and calibration macro holds the south-east quarter, so the
+usable core is L-shaped with an area of 48,476 um2.
+
+The size follows from the first placed runs. Cells, taps and macros take
+24,257 um2 after detailed placement (place-2), of which the 16 macros are
+13,343 um2. At the planned starting utilization of 52%, that area needs
+46,650 um2 of L-shaped core. The outline gives 48,476 um2, or 50.0%, and
+leaves room for the tree, hold buffers and scan that later stages add. The
+outline is fixed at RTL freeze, which has not been declared yet.
+
+The south-east quarter is cut from the rows and carries a placement
+blockage and routing obstructions on all ten routing layers, so that no
+cell, wire or supply strap enters it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South, west half
+     - Lanes 0 to 11, west to east, at a 12 um pitch. Each lane's group
+       holds rx_clk[k], rx_valid[k], its 16 rx_data bits, its 16 tx_data
+       bits and tx_valid[k].
+   * - Notch west side
+     - Lanes 12 to 15, south to north, above the south lane band. These
+       pins lie on the inner edge x = 159.84 um and are placed by script.
+   * - Notch corner
+     - tx_clk, rx_rst_n and tx_rst_n
+   * - North
+     - Test pins (scan_*) at the west end, then AXI4-Lite, cfg_irq,
+       cfg_clk, cfg_rst_n, core_clk and core_rst_n
+
+Macros
+------
+
+Every fakeram has its pins on its west edge on M4, so a macro is placed R0
+(pins west) or MY (pins east) to face its logic, and never rotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Reason
+   * - Replay buffer, four 256x128
+     - Two facing pairs at y = 108 um, centre-west above the lane band
+     - The replay read feeds the builder and its stripe register, which
+       sit between the lane band and the macros. Each pair faces a shared
+       channel.
+   * - Script, two 256x64
+     - A stack two high at the west edge, north-west
+     - Near the configuration block and the AXI pins; the script entry
+       reaches the builder once per flit.
+   * - Capture, eight 256x64 and two 256x32
+     - Stacks two macros high above the notch, in facing pairs around
+       shared channels, each bank in its own stacks, the two 256x32 as one
+       stack facing the hub
+     - Five 42 um macros in one column would be 210 um tall in a 212 um
+       block. The hub's destripe register feeds every stack.
+
+Stacked macros are 43.2 um apart so that both stay on the row grid. The
+narrowest channel in front of a macro's pins is 10.93 um, enough for
+about five hold buffers on each input.
+
+Regions
+-------
+
+Each lane has an inclusive region directly behind its pins that holds its
+receive front end, its transmit FIFO and the synchronizers of its four
+Gray buses. Lane logic is found by instance name (``gen_lane[k].``) and,
+for unnamed gates, by loads that all lie in one lane. The regions are
+sized for ``LANE_DENSITY`` (0.60 of the region area). Lanes 0 to 11 share
+the south band at a 12 um pitch, and lanes 12 to 15 share the notch side
+above it as horizontal strips.
+
+This OpenROAD's global placer stops on regions (GPL-0305), so the regions
+are held back from global placement and restored afterwards, and each
+lane's cells are then spread over its region by their rank in x and y.
+Before detailed placement, unassigned cells that stand inside a region
+join it while it stays below 72% full.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - Rails on every row
+   * - M5
+     - 0.12 um wide, 5.4 um pitch, across the core and over the macros,
+       whose M4 supply bars they cross
+   * - M6
+     - 0.288 um wide, 5.4 um pitch
+   * - M7
+     - 0.544 um wide, 21.6 um pitch
+   * - M8, M9
+     - 1.6 um wide, 21.6 um pitch; the block's supply pins
+
+Vias from M6 to M7 use a cut pitch of 0.078 um and from M8 to M9 0.114 um,
+to keep the cut spacing rules. The grid stays out of the notch. Static IR
+drop is held to 3% per rail at SS with 4, 2.5 and 1.5 mW for each 256x128,
+256x64 and 256x32 macro. Those figures are each macro's whole power, so
+the flow and sign-off read run-time copies of the fakeram Liberty files
+with their power groups removed (``scripts/make_fakeram_libs.py``, into
+``build/fakeram``). IR drop has not been analysed yet.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Sinks
+     - Plan
+   * - core_clk
+     - North edge
+     - Hub, lanes' core side, memories
+     - Trunk from the north edge on upper metal; 80 ps skew, 350 ps
+       insertion
+   * - cfg_clk
+     - North edge
+     - Configuration block
+     - Balanced with core_clk
+   * - rx_clk[k]
+     - Lane k's pins
+     - Input register and elastic buffer write side of lane k
+     - One small tree inside the lane's region; 80 ps skew, 350 ps
+       insertion
+   * - tx_clk
+     - Notch corner
+     - Every lane's FIFO read side and output register
+     - Trunk along both arms of the lane band; 350 ps insertion
+
+A clock mux at each of the 19 roots selects scan_clk in shift mode. The
+clock trees have not been built yet.
+
+Timing margins
+--------------
+
+Every path is timed at SS (0.63 V, 100 C) with 5% OCV derates on cells
+and nets, early and late, and 10% on the fakeram instances, which have a
+typical view only (fakeram clock-to-output about 240 ps with the derate).
+Setup uncertainty is 3% of each period (28.2 ps on core_clk) and hold
+uncertainty 10 ps. One core_clk stage therefore has about 860 ps for
+clock-to-output, logic, wire and setup. The 64 Gray buses and the elastic
+buffer and FIFO words read across clocks are bounded by
+``set_max_delay -ignore_clock_latency 600`` with ``set_false_path -hold``.
+The bound on the words is 600 ps rather than one reading period, because
+the specification's limit caps every maximum delay at 600 ps. The
+asynchronous resets have the same bound to each first synchronizer stage.
+
+Flow settings
+-------------
+
+Synthesis maps at the slow corner with LVT, RVT and SLVT cells and no
+adder map. ``DFFHQx4`` is left out so that every flop has a scan twin
+later. Every OpenROAD stage loads the slow and fast corners with the
+macros' views in both. Signals route on M2 to M7. The thread count is
+pinned at 8.

@@ -16,17 +16,17 @@ open items are listed below and in `tb/pending` and `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `FIGURE_COMMIT` unless a row says otherwise. Runs
-are described in `runs/`.
+Bench figures come from `signoff run --only lock,design,bench` on commit
+`b2163cb`; layout figures name their run in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, weaker direction | at least 32.0 GB/s | TBD | bench `test=workload` |
-| Lane pin to destriped beat | at most 10 core cycles | TBD | bench `test=latency` |
-| Nak to first replayed beat | at most 8 core cycles | TBD | bench `test=latency` |
+| Throughput, weaker direction | at least 32.0 GB/s | 32.0 GB/s | bench `test=workload` |
+| Lane pin to destriped beat | at most 10 core cycles | 8.15 cycles (worst release offset) | bench `test=latency` |
+| Nak to first replayed beat | at most 8 core cycles | 6 cycles (nak at a flit boundary) | bench `test=latency` |
 | Setup slack at SS after placement | within about 5% of 941 ps (-47 ps) | TBD | runs/trial_place.rst |
-| Cells after synthesis | 100,000 planned ceiling | TBD | runs/trial_synthesis.rst |
-| Utilization over the L-shaped core | 52% | TBD | runs/trial_place.rst |
+| Cells after synthesis | ceiling 100,000 (planned about 50,000) | 75,662 at `DESKEW_DEPTH` 6 | place-2, runs/trial_synthesis.rst |
+| Utilization over the L-shaped core | 52% | 50.0% after detailed placement | place-2, runs/README.rst |
 | Gray bus launch to first stage | at most 600 ps | not measured yet | |
 | Clock skew and insertion | 80 ps, 350 ps | not built yet | |
 | Static IR drop | at most 3% | not measured yet | |
