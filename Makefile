@@ -55,7 +55,7 @@ check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --expect-fail macros tests/cases/floorplan_bad_rotated_macro.def
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
