@@ -122,12 +122,17 @@ module d2dx_rx_lane
     .q   (wr_gray_core)
   );
 
-  // occupancy for the hub's read decision
-  logic [4:0] rd_ptr;
+  // read pointers
+  // The Gray pointer of the next entry is kept in a register, so the
+  // hub's flags are plain compares of Gray codes. The one-hot select
+  // drives the entry mux in place of the binary pointer.
+  logic [4:0]  rd_ptr;
+  logic [4:0]  rd_gray_next;
+  logic [15:0] read_select;
+  logic        advance;
 
-  assign occupancy = from_gray(wr_gray_core) - rd_ptr;
-  assign not_empty = occupancy != 5'd0;
-  assign two_entries = occupancy[4:1] != 4'd0;
+  assign not_empty = wr_gray_core != rd_gray;
+  assign two_entries = not_empty && wr_gray_core != rd_gray_next;
 
   // drain after an overflow
   // The lockstep read keeps the fill difference between lanes, so a lane
@@ -138,7 +143,9 @@ module d2dx_rx_lane
   logic draining;
   logic drain_read;
 
+  assign occupancy = from_gray(wr_gray_core) - rd_ptr;
   assign drain_read = draining && !read_enable && two_entries;
+  assign advance = read_enable || drain_read;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n || read_clear) begin
@@ -150,23 +157,35 @@ module d2dx_rx_lane
     end
   end
 
-  // read side
+  // advance on every read
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n || read_clear) begin
       rd_ptr <= '0;
       rd_gray <= '0;
-    end else if (read_enable || drain_read) begin
+      rd_gray_next <= 5'b00001;
+      read_select <= 16'h0001;
+    end else if (advance) begin
       rd_ptr <= rd_ptr + 5'd1;
-      rd_gray <= to_gray(rd_ptr + 5'd1);
+      rd_gray <= rd_gray_next;
+      rd_gray_next <= to_gray(rd_ptr + 5'd2);
+      read_select <= {read_select[14:0], read_select[15]};
+    end
+  end
+
+  // select the head entry
+  logic [16:0] head_word;
+
+  always_comb begin
+    head_word = '0;
+    for (int i = 0; i < RX_EB_DEPTH; i++) begin
+      head_word = head_word | (entry[i] & {17{read_select[i]}});
     end
   end
 
   // deskew delay line
-  logic [16:0] head_word;
   logic [DELAY_REGS-1:0][16:0] delay_word;
+  logic [16:0] delayed_word;
   logic [16:0] tap_word;
-
-  assign head_word = entry[rd_ptr[3:0]];
 
   always_ff @(posedge core_clk) begin
     if (read_enable) begin
@@ -177,16 +196,10 @@ module d2dx_rx_lane
     end
   end
 
-  logic [DESKEW_TAPS-1:0][16:0] taps;
-
-  always_comb begin
-    taps[0] = head_word;
-    for (int i = 1; i < DESKEW_TAPS; i++) begin
-      taps[i] = delay_word[i-1];
-    end
-  end
-
-  assign tap_word = taps[delay_sel];
+  // Tap 0 is taken at the last mux level because the head entry arrives
+  // late.
+  assign delayed_word = delay_word[delay_sel - 4'd1];
+  assign tap_word = (delay_sel == 4'd0) ? head_word : delayed_word;
 
   assign read_word = delay_word[0];
 
