@@ -54,10 +54,10 @@ check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --config tests/cases/floorplan_bad_routing_layer.mk --expect-fail routing_layer $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py --expect-fail macros tests/cases/floorplan_bad_rotated_macro.def
 
-signoff-function:
+signoff-function: fakeram-libs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
-signoff-early:
+signoff-early: fakeram-libs
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early
 
 pytest:
