@@ -1,6 +1,8 @@
 # Gwadar-D2DX build
 
 SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 FLOW_WORK := $(BUILD)/orfs
