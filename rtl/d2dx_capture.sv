@@ -122,8 +122,7 @@ module d2dx_capture (
   // window reads, refused while armed
   logic                 read_active;
   logic                 read_pending;
-  logic                 read_bank;
-  logic [3:0]           read_word;
+  logic [17:0]          read_source;
   logic [7:0]           read_addr;
   logic [1:0][3:0]      data_read;
   logic [1:0]           tag_read;
@@ -133,12 +132,26 @@ module d2dx_capture (
   assign window_start = mem_request && !mem_done && !read_active;
   assign window_word_blank = mem_addr[3] && mem_addr[2:0] != 3'd0;
 
+  // one-hot source of the word, data halves 0 to 15 and tags 16 and 17
+  // The select is decoded at the request and held one-hot, so the read data
+  // from the macros passes one AND-OR level instead of a mux chain behind a
+  // heavily loaded bank bit.
+  logic [17:0] source_select;
+
+  always_comb begin
+    source_select = '0;
+    if (mem_addr[3]) begin
+      source_select[16 + 32'(mem_addr[12])] = 1'b1;
+    end else begin
+      source_select[{1'b0, mem_addr[12], mem_addr[2:0]}] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_pending <= 1'b0;
-      read_bank <= 1'b0;
-      read_word <= '0;
+      read_source <= '0;
       read_addr <= '0;
       data_read <= '0;
       tag_read <= '0;
@@ -159,8 +172,7 @@ module d2dx_capture (
           mem_error <= 1'b0;
         end else begin
           read_active <= 1'b1;
-          read_bank <= mem_addr[12];
-          read_word <= mem_addr[3:0];
+          read_source <= source_select;
           read_addr <= mem_addr[11:4];
           data_read[mem_addr[12]][mem_addr[2:1]] <= !mem_addr[3];
           tag_read[mem_addr[12]] <= mem_addr[3];
@@ -203,9 +215,23 @@ module d2dx_capture (
 
   // Register the selected word in the cycle after the read only, since rd_out is
   // undefined after a cycle without ce_in.
-  logic [63:0] read_slice;
+  logic [31:0] read_words [18];
+  logic [31:0] selected_word;
 
-  assign read_slice = data_rdata[read_bank][read_word[2:1]];
+  for (genvar b = 0; b < 2; b++) begin : gen_read_bank
+    for (genvar w = 0; w < 4; w++) begin : gen_read_word
+      assign read_words[8*b + 2*w] = data_rdata[b][w][31:0];
+      assign read_words[8*b + 2*w + 1] = data_rdata[b][w][63:32];
+    end
+    assign read_words[16 + b] = tag_rdata[b];
+  end
+
+  always_comb begin
+    selected_word = '0;
+    for (int source = 0; source < 18; source++) begin
+      selected_word = selected_word | (read_words[source] & {32{read_source[source]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,13 +239,7 @@ module d2dx_capture (
     end else if (window_start && !armed && window_word_blank) begin
       mem_rdata <= '0;
     end else if (read_pending) begin
-      if (read_word[3]) begin
-        mem_rdata <= tag_rdata[read_bank];
-      end else if (read_word[0]) begin
-        mem_rdata <= read_slice[63:32];
-      end else begin
-        mem_rdata <= read_slice[31:0];
-      end
+      mem_rdata <= selected_word;
     end
   end
 

@@ -325,6 +325,25 @@ module d2dx_retry_ctrl
     end
   end
 
+  // DATA flit start, held one cycle for the consumed credits
+  // start_data settles late in the cycle, behind the lane room check. The
+  // next credit decision is a whole flit away, so the count can follow a
+  // cycle later.
+  logic       data_started;
+  logic [1:0] started_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_started <= 1'b0;
+    end else begin
+      data_started <= start_data && !seq_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    started_queue <= data_queue;
+  end
+
   // returned credits, far totals and consumed credits per queue
   for (genvar q = 0; q < 4; q++) begin : gen_queue
     logic [7:0] pool;
@@ -343,7 +362,7 @@ module d2dx_retry_ctrl
         if (held_done && held_crc_ok && !rx_protocol_error) begin
           far_total[q] <= held_total[q];
         end
-        if (start_data && data_queue == 2'(q)) begin
+        if (data_started && started_queue == 2'(q)) begin
           consumed[q] <= consumed[q] + 8'd1;
         end
       end
@@ -432,19 +451,16 @@ module d2dx_retry_ctrl
   end
 
   // counters, from registered pulses
-  logic data_started;
   logic rx_passed;
   logic rx_accepted;
   logic nak_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_started <= 1'b0;
       rx_passed <= 1'b0;
       rx_accepted <= 1'b0;
       nak_sent <= 1'b0;
     end else begin
-      data_started <= start_data && !seq_reset;
       rx_passed <= held_done && held_crc_ok;
       rx_accepted <= rx_accept && !seq_reset;
       nak_sent <= header_built && nak_pending && !seq_reset;
