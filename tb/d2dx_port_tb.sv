@@ -46,6 +46,9 @@ module d2dx_port_tb;
   logic rready;
   logic cfg_irq;
   logic [15:0] scan_out;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  bit scan_clock_run = 0;
 
   string test_name = "workload";
   int seed = 1;
@@ -95,8 +98,8 @@ module d2dx_port_tb;
     .s_axi_rready   (rready),
     .cfg_irq        (cfg_irq),
     .scan_clk       (scan_clk),
-    .scan_mode      (1'b0),
-    .scan_en        (1'b0),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .scan_in        (16'h0000),
     .scan_out       (scan_out)
   );
@@ -170,8 +173,22 @@ module d2dx_port_tb;
     end
   end
 
+  // Run scan_clk at 10 ns only while a scan_mode case asks for it
   initial begin
     scan_clk = 1'b0;
+    forever begin
+      wait (scan_clock_run);
+      #5000ps;
+      scan_clk = 1'b1;
+      #5000ps;
+      scan_clk = 1'b0;
+    end
+  end
+
+  int scan_edges = 0;
+
+  always @(posedge scan_clk) begin
+    scan_edges++;
   end
 
   // Number core_clk edges, with edge 0 the first that samples core_rst_n high
@@ -280,7 +297,10 @@ module d2dx_port_tb;
       $display("%0t AXI aw %b/%b %h w %b/%b b %b/%b %0d ar %b/%b %h r %b/%b %0d %h", $realtime, awvalid, awready, awaddr,
                wvalid, wready, bvalid, bready, bresp, arvalid, arready, araddr, rvalid, rready, rresp, rdata);
     end
-    if (!cfg_rst_n) begin
+    if (scan_mode) begin
+      outstanding_writes = 0;
+      outstanding_reads = 0;
+    end else if (!cfg_rst_n) begin
       if (awready || wready || bvalid || arready || rvalid) begin
         fail("AXI ready or valid high during cfg reset");
       end
@@ -316,7 +336,7 @@ module d2dx_port_tb;
   // Readies fall as the cfg reset asserts
   always @(negedge cfg_rst_n) begin
     #50ps;
-    if (awready || wready || bvalid || arready || rvalid) begin
+    if (!scan_mode && (awready || wready || bvalid || arready || rvalid)) begin
       fail("AXI ready or valid still high after cfg_rst_n fell");
     end
   end
@@ -454,6 +474,41 @@ module d2dx_port_tb;
     if (!write && done && expected == RESP_DECERR && data !== '0) begin
       fail($sformatf("unmapped read of 0x%04h returns 0x%08h", address, data));
     end
+  endtask
+
+  // AXI read driven on scan_clk, for scan_mode where cfg_clk is not used
+  task automatic scan_read(input logic [15:0] address, output logic [31:0] data, output bit done);
+    int waited;
+    bit accepted;
+    done = 0;
+    data = 'x;
+    @(posedge scan_clk);
+    #1000ps;
+    araddr = address;
+    arvalid = 1'b1;
+    rready = 1'b1;
+    waited = 0;
+    accepted = 0;
+    while (!accepted && waited < 40) begin
+      @(negedge scan_clk);
+      accepted = arready;
+      waited++;
+    end
+    @(posedge scan_clk);
+    #1000ps;
+    arvalid = 1'b0;
+    waited = 0;
+    while (accepted && !done && waited < 40) begin
+      @(negedge scan_clk);
+      if (rvalid) begin
+        data = rdata;
+        done = 1;
+      end
+      waited++;
+    end
+    @(posedge scan_clk);
+    #1000ps;
+    rready = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -697,6 +752,118 @@ module d2dx_port_tb;
     end
   endtask
 
+  // Fill the whole script memory so that a script runs from bank 0 into bank 1
+  //
+  // Filler entries name flit 0, so each is skipped as missed and the real
+  // entries fire at 0, 255, 256 and 511.
+  task automatic run_long_script(input string what);
+    logic [31:0] filler;
+    logic [31:0] naks_before;
+    logic [31:0] naks_after;
+    logic [31:0] crc_before;
+    logic [31:0] script_status;
+    int flits [4];
+    int entries [4];
+    int lanes [4];
+    int beats [4];
+    logic [15:0] masks [4];
+    entries = '{0, 255, 256, 511};
+    flits = '{100, 600, 610, 1100};
+    lanes = '{2, 12, 13, 14};
+    beats = '{1, 3, 4, 6};
+    masks = '{16'h0010, 16'h0200, 16'h0400, 16'h2000};
+    filler = script_high(ACTION_CORRUPT, 0, 0, 16'h0000, 0);
+    note($sformatf("%s: writing all 512 script entries", what));
+    for (int entry = 0; entry < 512; entry++) begin
+      script_entry(entry, 0, filler);
+    end
+    for (int i = 0; i < 4; i++) begin
+      script_entry(entries[i], flits[i], script_high(ACTION_CORRUPT, lanes[i], beats[i], masks[i], 0));
+    end
+
+    // read back bank 1 through the window
+    expect_read(SCRIPT_WINDOW + 16'(8 * 256), 32'(flits[2]), $sformatf("%s: entry 256 low word", what));
+    expect_read(SCRIPT_WINDOW + 16'(8 * 256 + 4), script_high(ACTION_CORRUPT, lanes[2], beats[2], masks[2], 0),
+                $sformatf("%s: entry 256 high word", what));
+    expect_read(SCRIPT_WINDOW + 16'(8 * 257), 32'h0, $sformatf("%s: entry 257 low word", what));
+    expect_read(SCRIPT_WINDOW + 16'(8 * 384 + 4), filler, $sformatf("%s: entry 384 high word", what));
+    expect_read(SCRIPT_WINDOW + 16'(8 * 511), 32'(flits[3]), $sformatf("%s: entry 511 low word", what));
+    expect_read(SCRIPT_WINDOW + 16'(8 * 255), 32'(flits[1]), $sformatf("%s: entry 255 low word", what));
+
+    // run it and count the errors
+    reg_read(REG_NAK_SENT_COUNT, naks_before);
+    reg_read(REG_CRC_ERROR_COUNT, crc_before);
+    for (int i = 0; i < 4; i++) begin
+      scoreboard.expect_corruption(lanes[i], beats[i], masks[i]);
+    end
+    script_start();
+    wait_script_done(14000, what);
+    wait_flits(40);
+    reg_read(REG_SCRIPT_STATUS, script_status);
+    reg_read(REG_NAK_SENT_COUNT, naks_after);
+    note($sformatf("%s: SCRIPT_STATUS 0x%08h, %0d naks", what, script_status, naks_after - naks_before));
+    if (script_status[9] || !script_status[10]) begin
+      fail($sformatf("%s: engine not stopped after entry 511 (SCRIPT_STATUS 0x%08h)", what, script_status));
+    end
+    if (naks_after - naks_before != 4) begin
+      fail($sformatf("%s: 4 corruptions drew %0d naks", what, naks_after - naks_before));
+    end
+    expect_read(REG_CRC_ERROR_COUNT, crc_before + 4, what);
+    settle_and_check(what, 1);
+    script_stop();
+    if (scoreboard.corruptions.size() != 0) begin
+      fail($sformatf("%s: %0d scripted corruptions never seen", what, scoreboard.corruptions.size()));
+    end
+  endtask
+
+  // Check a capture that a replay start triggered, walking bank 1 in time order
+  task automatic check_replay_capture(input string what);
+    logic [31:0] capture_status;
+    logic [31:0] word;
+    logic [23:0] previous;
+    int trigger;
+    int entry;
+    int checked;
+    int gap;
+    bit have_previous;
+    reg_read(REG_CAPTURE_STATUS, capture_status);
+    reg_write(REG_CAPTURE_CONTROL, 32'h0);
+    if (!capture_status[2] || !capture_status[1]) begin
+      fail($sformatf("%s: replay start did not trigger capture (CAPTURE_STATUS 0x%08h)", what, capture_status));
+      return;
+    end
+    trigger = int'(capture_status[12:4]);
+    if (int'(capture_status[24:16]) != (trigger + 401) % 512) begin
+      fail($sformatf("%s: next entry %0d after trigger entry %0d and 400 more", what, capture_status[24:16], trigger));
+    end
+    reg_read(CAPTURE_WINDOW + 16'(64 * trigger + 32), word);
+    if (!word[28]) begin
+      fail($sformatf("%s: trigger entry %0d lacks event tag bit 4 (0x%08h)", what, trigger, word));
+    end
+
+    // stamps of consecutive bank-1 entries rise by one core cycle or a short gap
+    checked = 0;
+    have_previous = 0;
+    for (int offset = 1; offset <= 400; offset++) begin
+      entry = (trigger + offset) % 512;
+      if (entry < 256) begin
+        have_previous = 0;
+        continue;
+      end
+      reg_read(CAPTURE_WINDOW + 16'(64 * entry + 32), word);
+      if (have_previous) begin
+        gap = int'(word[23:0] - previous);
+        if (gap < 1 || gap > 64) begin
+          fail($sformatf("%s: entry %0d stamp 0x%06h follows 0x%06h", what, entry, word[23:0], previous));
+        end
+      end
+      previous = word[23:0];
+      have_previous = 1;
+      checked++;
+    end
+    note($sformatf("%s: capture triggered by the replay at entry %0d, %0d bank-1 stamps read", what, trigger, checked));
+  endtask
+
   // ------------------------------------------------------------------
   // Measurements
 
@@ -861,6 +1028,14 @@ module d2dx_port_tb;
       fail($sformatf("throughput %.3f below 32.0", throughput));
     end
     check_timestamp("workload");
+
+    // toggle TX_DATA_ENABLE so that the transmit FIFOs run near empty between DATA and NOP flits
+    for (int i = 0; i < 24; i++) begin
+      stop_traffic();
+      wait_ps(random_range(0, 20000));
+      start_traffic();
+      wait_ps(random_range(0, 40000));
+    end
     settle_and_check("workload", 0);
     reg_read(REG_TX_DATA_COUNT, tx_count);
     reg_read(REG_RX_DATA_COUNT, rx_count);
@@ -1101,6 +1276,29 @@ module d2dx_port_tb;
       wait_flits(60);
       settle_and_check(what, 1);
     end
+
+    // an rx reset while lanes 5 to 7 have no clock, released before their clocks return
+    wait_flits(40);
+    clear_events();
+    for (int k = 5; k <= 7; k++) begin
+      phy.lane_hold[k] = 1;
+    end
+    wait_ns(12);
+    rx_rst_n = 1'b0;
+    wait_ns(30);
+    rx_rst_n = 1'b1;
+    wait_ns(30);
+    for (int k = 5; k <= 7; k++) begin
+      phy.lane_hold[k] = 0;
+    end
+    wait_link_retrained(4000, "rx reset with stopped lane clocks");
+    note("rx reset with stopped lane clocks: link up again");
+
+    // clear the overflows of the running lanes, which filled while lanes 5 to 7 had no clock
+    reg_write(REG_LANE_OVERFLOW, 32'h0000_FFFF);
+    clear_events();
+    wait_flits(60);
+    settle_and_check("rx reset with stopped lane clocks", 1);
   endtask
 
   // Resets at their minimum length, alone and together, from random states
@@ -1199,6 +1397,8 @@ module d2dx_port_tb;
     script_entry(0, 40, script_high(ACTION_CORRUPT, 9, 5, 16'h8001, 0));
     script_entry(1, 0, script_high(ACTION_END, 0, 0, 0, 0));
     scoreboard.expect_corruption(9, 5, 16'h8001);
+    reg_write(REG_CAPTURE_CONTROL, 32'h0);
+    reg_write(REG_CAPTURE_CONTROL, (32'd400 << 16) | (32'h10 << 8) | 32'h1);
     script_start();
     wait_script_done(4000, "one error");
     wait_flits(30);
@@ -1216,6 +1416,7 @@ module d2dx_port_tb;
     end
     settle_and_check("one error", 1);
     script_stop();
+    check_replay_capture("one error");
 
     // a timeout below 64 acts as 64: replays under withheld acks stay 64 cycles apart
     reg_write(REG_REPLAY_TIMEOUT, 32'd10);
@@ -1276,6 +1477,9 @@ module d2dx_port_tb;
     settle_and_check("withheld acks", 1);
     script_stop();
 
+    // a script across the bank boundary that stops after entry 511
+    run_long_script("both banks");
+
     // one corruption every 32 flits over 1,100 flits
     reg_read(REG_NAK_SENT_COUNT, naks_before);
     reg_read(REG_CRC_ERROR_COUNT, crc_errors);
@@ -1287,8 +1491,19 @@ module d2dx_port_tb;
       scoreboard.expect_corruption(lane, i % FLIT_BEATS, 16'h0100);
     end
     script_entry(corruptions, 0, script_high(ACTION_END, 0, 0, 0, 0));
+
+    // an entry past END must never fire
+    script_entry(corruptions + 1, 20 + 32 * corruptions, script_high(ACTION_CORRUPT, 5, 2, 16'h0100, 0));
     script_start();
     wait_script_done(20000, "periodic corruption");
+    begin
+      logic [31:0] script_status;
+      reg_read(REG_SCRIPT_STATUS, script_status);
+      if (script_status[9] || !script_status[10]) begin
+        fail($sformatf("periodic corruption: engine not stopped at END (SCRIPT_STATUS 0x%08h)", script_status));
+      end
+    end
+    wait_flits(40);
     wait_flits(40);
     reg_read(REG_NAK_SENT_COUNT, naks_after);
     note($sformatf("periodic corruption: %0d naks for %0d errors", naks_after - naks_before, corruptions));
@@ -1432,7 +1647,13 @@ module d2dx_port_tb;
   endtask
 
   // Far-side model in place of the loopback
+  function automatic int lane_tap(logic [31:0] taps [2], int lane);
+    return int'(taps[lane / 8][4 * (lane % 8) +: 4]);
+  endfunction
+
   task automatic run_partner();
+    logic [31:0] taps_before [2];
+    logic [31:0] taps_after [2];
     logic [31:0] naks_before;
     logic [31:0] naks_after;
     logic [31:0] events;
@@ -1491,15 +1712,33 @@ module d2dx_port_tb;
     settle_and_check("partner withheld acks", 1);
 
     // a far-side lane shift forces retraining both ways
+    reg_read(REG_LANE_DELAY_LO, taps_before[0]);
+    reg_read(REG_LANE_DELAY_HI, taps_before[1]);
     reg_read(REG_REPLAY_COUNT, replays_before);
     partner.shift_beats = 4;
-    partner.shift_lane = 3;
+    partner.shift_lane = 11;
     wait_flits(40);
     wait_link_up(4000, "far-side lane shift");
     wait_flits(40);
     reg_read(REG_REPLAY_COUNT, replays_after);
     note($sformatf("far-side lane shift: %0d port replays", replays_after - replays_before));
     settle_and_check("far-side lane shift", 1);
+
+    // lane 11 now arrives 4 beats later than before, relative to every other lane
+    reg_read(REG_LANE_DELAY_LO, taps_after[0]);
+    reg_read(REG_LANE_DELAY_HI, taps_after[1]);
+    note($sformatf("far-side lane shift: taps 0x%08h%08h before, 0x%08h%08h after", taps_before[1], taps_before[0],
+                   taps_after[1], taps_after[0]));
+    for (int k = 0; k < LANES; k++) begin
+      int moved;
+      if (k == 11) begin
+        continue;
+      end
+      moved = (lane_tap(taps_after, k) - lane_tap(taps_after, 11)) - (lane_tap(taps_before, k) - lane_tap(taps_before, 11));
+      if (moved < 3 || moved > 5) begin
+        fail($sformatf("far-side shift of lane 11 by 4: lane %0d tap moved %0d against lane 11", k, moved));
+      end
+    end
 
     // a far-side transmit reset alone
     reg_read(REG_REPLAY_COUNT, replays_before);
@@ -1512,9 +1751,9 @@ module d2dx_port_tb;
     settle_and_check("far-side tx reset", 1);
 
     // a port lane shift that the far side must retrain for
-    script_entry(0, 20, script_high(ACTION_SHIFT, 7, 0, 0, 3));
+    script_entry(0, 20, script_high(ACTION_SHIFT, 10, 0, 0, 3));
     script_entry(1, 0, script_high(ACTION_END, 0, 0, 0, 0));
-    scoreboard.expect_shift(7, 3);
+    scoreboard.expect_shift(10, 3);
     script_start();
     wait_script_done(4000, "port lane shift");
     wait_flits(40);
@@ -1522,6 +1761,8 @@ module d2dx_port_tb;
     wait_flits(40);
     settle_and_check("port lane shift", 1);
     script_stop();
+    expect_read(REG_LANE_SHIFT_HI, 32'h0000_0300, "port shift of lane 10");
+    expect_read(REG_LANE_SHIFT_LO, 32'h0, "port shift of lane 10");
 
     // a far-side core reset restarts the sequence numbers through fresh
     partner.core_reset();
@@ -1684,6 +1925,36 @@ module d2dx_port_tb;
     wait_link_up(3000, "after cfg reset");
     wait_flits(40);
     settle_and_check("config", 0);
+
+    // scan_mode alone: every clock comes from scan_clk, so registers must advance on it
+    scoreboard.enable = 0;
+    scan_mode = 1'b1;
+    scan_clock_run = 1;
+    repeat (4) @(posedge scan_clk);
+    note("scan_mode: reading through scan_clk");
+    scan_read(REG_ID, data, done);
+    if (!done || data !== 32'hD2D0_0100) begin
+      fail($sformatf("scan_mode: ID read on scan_clk %s 0x%08h", done ? "returns" : "got no response, data", data));
+    end
+    begin
+      logic [31:0] first_stamp;
+      logic [31:0] second_stamp;
+      bit first_done;
+      int first_edge;
+      scan_read(REG_TIMESTAMP, first_stamp, first_done);
+      first_edge = scan_edges;
+      repeat (20) @(posedge scan_clk);
+      scan_read(REG_TIMESTAMP, second_stamp, done);
+      note($sformatf("scan_mode: TIMESTAMP %0d then %0d, %0d scan_clk edges apart", first_stamp, second_stamp, scan_edges - first_edge));
+      if (!first_done || !done || int'(second_stamp - first_stamp) != scan_edges - first_edge) begin
+        fail($sformatf("scan_mode: TIMESTAMP moved %0d over %0d scan_clk edges", second_stamp - first_stamp, scan_edges - first_edge));
+      end
+    end
+    if (scan_out !== 16'h0) begin
+      fail($sformatf("scan_out 0x%04h in the RTL", scan_out));
+    end
+    scan_clock_run = 0;
+    scan_mode = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
