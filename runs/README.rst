@@ -46,7 +46,21 @@ taps and macros; utilization is over the L-shaped core (48,476 um2).
      - not run
      - not run
      - 24,257 (50.0%)
+   * - place-3
+     - f108954 (flow d46441d)
+     - detailed placement
+     - -260
+     - -13.7
+     - not run
+     - not run
+     - not run
+     - 25,775 (53.2%)
 
 Records: ``crc_parity_tree.rst`` (place-0 and place-1),
 ``trial_synthesis.rst`` (cell counts and the deskew depth),
-``trial_place.rst`` (place-2 and later).
+``trial_place.rst`` (place-2 and place-3).
+
+``layout_placed.png`` is generated: ``scripts/layout_dump.tcl`` dumps
+place-3's detailed placement and ``scripts/layout_picture.py`` draws it
+(lane regions in colour, other cells grey, macros blue with their pin
+edge in yellow, the PHY's quarter in light grey).
