@@ -140,6 +140,8 @@ module d2dx_port (
   // receive lanes to the hub
   logic [15:0]      rx_lane_not_empty;
   logic [15:0]      rx_lane_two_entries;
+  logic             rx_all_not_empty;
+  logic             rx_all_two_entries;
   logic             rx_read_enable;
   logic             rx_read_clear;
   logic [16:0]      rx_read_word [16];
@@ -176,7 +178,9 @@ module d2dx_port (
       .core_clk        (core_clk_root),
       .core_rst_sync_n (core_rst_sync_n),
       .read_clear      (rx_read_clear),
-      .read_enable     (rx_read_enable),
+      .read_hold       (rx_in_reset),
+      .all_not_empty   (rx_all_not_empty),
+      .all_two_entries (rx_all_two_entries),
       .not_empty       (rx_lane_not_empty[k]),
       .two_entries     (rx_lane_two_entries[k]),
       .read_word       (rx_read_word[k]),
@@ -238,6 +242,8 @@ module d2dx_port (
     .rx_lost        (rx_lost),
     .not_empty      (rx_lane_not_empty),
     .two_entries    (rx_lane_two_entries),
+    .all_not_empty  (rx_all_not_empty),
+    .all_two_entries (rx_all_two_entries),
     .read_enable    (rx_read_enable),
     .read_clear     (rx_read_clear),
     .rx_in_reset    (rx_in_reset),

@@ -9,6 +9,8 @@ module d2dx_rx_align
   input  logic        rx_lost,
   input  logic [15:0] not_empty,
   input  logic [15:0] two_entries,
+  output logic        all_not_empty,
+  output logic        all_two_entries,
   output logic        read_enable,
   output logic        read_clear,
   input  logic        rx_in_reset,
@@ -26,6 +28,9 @@ module d2dx_rx_align
   // the read already under way. With a read pending it needs two.
   logic slot;
 
+  assign all_not_empty = &not_empty;
+  assign all_two_entries = &two_entries;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
@@ -37,9 +42,9 @@ module d2dx_rx_align
       if (rx_in_reset) begin
         read_enable <= 1'b0;
       end else if (read_enable) begin
-        read_enable <= &two_entries;
+        read_enable <= all_two_entries;
       end else begin
-        read_enable <= &not_empty;
+        read_enable <= all_not_empty;
       end
     end
   end

@@ -12,7 +12,9 @@ module d2dx_rx_lane
   input  logic        core_clk,
   input  logic        core_rst_sync_n,
   input  logic        read_clear,
-  input  logic        read_enable,
+  input  logic        read_hold,
+  input  logic        all_not_empty,
+  input  logic        all_two_entries,
   output logic        not_empty,
   output logic        two_entries,
   output logic [16:0] read_word,
@@ -142,6 +144,22 @@ module d2dx_rx_lane
   // the hub may already have decided.
   logic draining;
   logic drain_read;
+
+  // lockstep read decision, one copy a lane
+  // Every lane keeps its own copy of the hub's read decision, with the same
+  // inputs and update, so the decision fans out inside the lane and not
+  // across the whole lane band.
+  logic read_enable;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n || read_hold) begin
+      read_enable <= 1'b0;
+    end else if (read_enable) begin
+      read_enable <= all_two_entries;
+    end else begin
+      read_enable <= all_not_empty;
+    end
+  end
 
   assign occupancy = from_gray(wr_gray_core) - rd_ptr;
   assign drain_read = draining && !read_enable && two_entries;
