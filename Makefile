@@ -14,7 +14,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk WOR
 	FAKERAM_LIB_DIR=$(BUILD)/fakeram NUM_CORES=8 DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 .PHONY: all model fakeram-libs synth floorplan global-place place cts route final check-floorplan \
-	signoff-function signoff-early signoff pytest ci clean
+	signoff-function signoff-early signoff pytest ci clean check-slvt check-fourstate scan-sim scan-sim-case
 
 all: final
 
@@ -65,8 +65,38 @@ signoff-early: fakeram-libs
 pytest:
 	python3 -m pytest -q tests
 
+# SLVT share on the final layout, and its two bad inputs, each of which must fail
+check-slvt:
+	openroad -python -exit scripts/slvt_share.py $(RESULTS)/6_final.odb
+	openroad -python -exit scripts/slvt_share.py --expect-fail share tests/cases/slvt_over_limit.def
+	openroad -python -exit scripts/slvt_share.py --expect-fail flavour tests/cases/slvt_unknown_flavour.def
+
+# four-state run after reset on the final netlist, and one without the cfg reset, which must fail
+check-fourstate:
+	scripts/fourstate_sim.sh --netlist $(RESULTS)/6_final.v --work $(BUILD)/fourstate
+	scripts/fourstate_sim.sh --netlist $(RESULTS)/6_final.v --work $(BUILD)/fourstate_bad --expect-fail +omit_reset=cfg
+
+# flush every chain of the final netlist, then a chain file one flop short that must fail
+SCAN_SIM := $(BUILD)/scan_sim
+scan-sim:
+	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SCAN_SIM)/final
+	sed '$$d' $(RESULTS)/scan_chains.txt > $(SCAN_SIM)/short_chain.txt
+	python3 scripts/scan_shift_sim.py --expect-fail --reuse-build $(SCAN_SIM)/final $(RESULTS)/6_final.v $(SCAN_SIM)/short_chain.txt $(SCAN_SIM)/short_chain
+
+# the shift simulation's own good and bad case, about 20 s
+scan-sim-case:
+	python3 scripts/scan_shift_sim.py tests/cases/scan_shift_netlist.v tests/cases/scan_shift_chains.txt $(SCAN_SIM)/case
+	python3 scripts/scan_shift_sim.py --expect-fail --failing-chains 4 --reuse-build $(SCAN_SIM)/case tests/cases/scan_shift_netlist.v tests/cases/scan_shift_bad_length.txt $(SCAN_SIM)/case_bad
+
+# the project's own checks on the final layout
+OWN_CHECKS = check-slvt check-fourstate scan-sim
+
+# every sign-off check and then the project's own, failing at the end where any failed
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 ci: pytest signoff-function global-place check-floorplan signoff-early
 
