@@ -14,7 +14,8 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk WOR
 	FAKERAM_LIB_DIR=$(BUILD)/fakeram NUM_CORES=8 DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 .PHONY: all model fakeram-libs synth floorplan global-place place cts route final check-floorplan \
-	signoff-function signoff-early signoff pytest ci clean check-slvt check-fourstate scan-sim scan-sim-case
+	signoff-function signoff-early signoff pytest ci clean check-slvt check-fourstate scan-sim scan-sim-case reports check-reports \
+	gray-bus-slow gray-bus-fast clock-tree-slow clock-tree-fast
 
 all: final
 
@@ -88,8 +89,35 @@ scan-sim-case:
 	python3 scripts/scan_shift_sim.py tests/cases/scan_shift_netlist.v tests/cases/scan_shift_chains.txt $(SCAN_SIM)/case
 	python3 scripts/scan_shift_sim.py --expect-fail --failing-chains 4 --reuse-build $(SCAN_SIM)/case tests/cases/scan_shift_netlist.v tests/cases/scan_shift_bad_length.txt $(SCAN_SIM)/case_bad
 
+# Gray bus and clock tree reports on the final database at both corners, with sign-off's parasitics
+REPORTS := $(BUILD)/reports
+SIGNOFF_PARASITICS := $(BUILD)/signoff/d2dx_port/parasitics
+SPEF_slow := $(SIGNOFF_PARASITICS)/SS.spef
+SPEF_fast := $(SIGNOFF_PARASITICS)/FF.spef
+REPORT_SESSION = openroad -no_init -exit -threads 4
+GRAY_BUS_REPORTS := gray-bus-slow gray-bus-fast
+CLOCK_TREE_REPORTS := clock-tree-slow clock-tree-fast
+
+reports: $(GRAY_BUS_REPORTS) $(CLOCK_TREE_REPORTS)
+
+$(GRAY_BUS_REPORTS): gray-bus-%: fakeram-libs
+	ODB=$(RESULTS)/6_final.odb SPEF=$(SPEF_$*) CORNER=$* SDC=constraints/func.sdc FAKERAM_LIB_DIR=$(BUILD)/fakeram \
+		REPORT=$(REPORTS)/gray_bus_$*.txt $(REPORT_SESSION) scripts/gray_bus_report.tcl
+
+$(CLOCK_TREE_REPORTS): clock-tree-%: fakeram-libs
+	ODB=$(RESULTS)/6_final.odb SPEF=$(SPEF_$*) CORNER=$* SDC=constraints/func.sdc FAKERAM_LIB_DIR=$(BUILD)/fakeram \
+		REPORT=$(REPORTS)/clock_tree_$*.txt $(REPORT_SESSION) scripts/clock_tree_report.tcl
+
+# the two report scripts on their bad inputs, each of which must fail
+check-reports:
+	EXPECT_FAIL="spread count" ODB=tests/cases/gray_bus_far_bit.def SDC=tests/cases/gray_bus_far_bit.sdc CORNER=slow \
+		REPORT=$(REPORTS)/cases/gray_bus_far_bit.txt $(REPORT_SESSION) scripts/gray_bus_report.tcl
+	EXPECT_FAIL="skew missing" ODB=tests/cases/clock_tree_far_sink.def SPEF=tests/cases/clock_tree_far_sink.spef \
+		SDC=tests/cases/clock_tree_far_sink.sdc CORNER=slow REPORT=$(REPORTS)/cases/clock_tree_far_sink.txt \
+		$(REPORT_SESSION) scripts/clock_tree_report.tcl
+
 # the project's own checks on the final layout
-OWN_CHECKS = check-slvt check-fourstate scan-sim
+OWN_CHECKS = check-slvt check-fourstate scan-sim reports check-reports
 
 # every sign-off check and then the project's own, failing at the end where any failed
 signoff: final
