@@ -152,7 +152,7 @@ module d2dx_port (
   // transmit lanes from the hub
   logic [15:0]      tx_write_enable;
   logic [16:0]      tx_write_word [16];
-  logic [2:0]       tx_lane_free [16];
+  logic [5:0]       tx_lane_free_above [16];
   logic             tx_write_clear;
   logic [15:0]      tx_lane_not_empty;
   logic             tx_read_enable;
@@ -197,7 +197,7 @@ module d2dx_port (
       .write_clear     (tx_write_clear),
       .write_enable    (tx_write_enable[k]),
       .write_word      (tx_write_word[k]),
-      .free            (tx_lane_free[k]),
+      .free_above      (tx_lane_free_above[k]),
       .tx_clk          (tx_clk_root),
       .tx_rst_sync_n   (tx_rst_sync_n),
       .core_rst_seen_n (core_rst_seen_tx_n),
@@ -375,7 +375,7 @@ module d2dx_port (
     .flit_start          (tx_flit_start),
     .shift_refused       (script_shift_refused),
     .lane_shift          (tx_lane_shift),
-    .lane_free           (tx_lane_free),
+    .lane_free_above     (tx_lane_free_above),
     .lane_write_enable   (tx_write_enable),
     .lane_write_word     (tx_write_word),
     .lane_write_clear    (tx_write_clear),

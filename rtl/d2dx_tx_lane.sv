@@ -8,7 +8,7 @@ module d2dx_tx_lane
   input  logic        write_clear,
   input  logic        write_enable,
   input  logic [16:0] write_word,
-  output logic [2:0]  free,
+  output logic [5:0]  free_above,
   input  logic        tx_clk,
   input  logic        tx_rst_sync_n,
   input  logic        core_rst_seen_n,
@@ -98,11 +98,16 @@ module d2dx_tx_lane
     end
   end
 
+  // Bit c of the report is set while more than c entries are free. The hub
+  // then only ANDs the lanes, which keeps the compare out of the path across
+  // the die.
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n || write_clear) begin
-      free <= '0;
+      free_above <= '0;
     end else begin
-      free <= free_next;
+      for (int count = 0; count < 6; count++) begin
+        free_above[count] <= free_next > 3'(count);
+      end
     end
   end
 

@@ -19,7 +19,7 @@ module d2dx_tx_sequencer
   output logic        flit_start,
   output logic        shift_refused,
   output logic [63:0] lane_shift,
-  input  logic [2:0]  lane_free [LANES],
+  input  logic [5:0]  lane_free_above [LANES],
   input  logic [2:0]  in_flight,
   input  logic        replay_now,
   input  logic [5:0]  replay_slot,
@@ -99,9 +99,7 @@ module d2dx_tx_sequencer
     for (int count = 0; count < 6; count++) begin
       room_behind[count] = 1'b1;
       for (int k = 0; k < LANES; k++) begin
-        if (lane_free[k] <= 3'(count)) begin
-          room_behind[count] = 1'b0;
-        end
+        room_behind[count] = room_behind[count] & lane_free_above[k][count];
       end
     end
   end
