@@ -86,29 +86,28 @@ foreach inst [$block getInsts] {
   lappend lane_insts($lane) $inst
 }
 
-# Size the south band for the largest of lanes 0 to 11
-set largest 0.0
-for {set lane 0} {$lane < 12} {incr lane} {
-  set largest [expr {max($largest, $lane_area($lane))}]
-}
-
-# The band starts at the core's west edge and stops short of the notch
-# corner, where tx_clk and the PHY resets enter and their port buffers and
-# first tree cells need room outside every region.
-set corner_column [expr {2 * $margin}]
-set lane_pitch [expr {min($lane_pitch, ($row_end - $corner_column - [$core xMin]) / 12)}]
-set band_depth [expr {int(ceil($largest / ($lane_pitch * $density)))}]
-set band_top [expr {[$core yMin] + (($band_depth + $row_height - 1) / $row_height) * $row_height}]
-set lane_start [$core xMin]
-
-# Share the notch side above the band among lanes 12 to 15
-set side_pitch [snap_down [expr {($notch_y - $band_top) / 4}] 0 $row_height]
+# Give lanes 12 to 15 a column up the notch's west side
+# The column starts above a corner square where tx_clk and the PHY resets
+# enter, so their port buffers and the tx_clk root stay outside every region.
+set corner_size [expr {32 * $row_height}]
+set side_bottom [expr {[$core yMin] + $corner_size}]
+set side_pitch [snap_down [expr {($notch_y - $side_bottom) / 4}] 0 $row_height]
 set largest 0.0
 for {set lane 12} {$lane < 16} {incr lane} {
   set largest [expr {max($largest, $lane_area($lane))}]
 }
 set side_depth [expr {int(ceil($largest / ($side_pitch * $density)))}]
 set side_left [snap_down [expr {$row_end - $side_depth}] [$core xMin] $site_width]
+
+# Share the south band west of the column among lanes 0 to 11
+set largest 0.0
+for {set lane 0} {$lane < 12} {incr lane} {
+  set largest [expr {max($largest, $lane_area($lane))}]
+}
+set lane_start [$core xMin]
+set lane_pitch [expr {min($lane_pitch, ($side_left - $lane_start) / 12)}]
+set band_depth [expr {int(ceil($largest / ($lane_pitch * $density)))}]
+set band_top [expr {[$core yMin] + (($band_depth + $row_height - 1) / $row_height) * $row_height}]
 
 # Create one region for each lane
 for {set lane 0} {$lane < 16} {incr lane} {
@@ -120,7 +119,7 @@ for {set lane 0} {$lane < 16} {incr lane} {
   } else {
     set x_low $side_left
     set x_high $row_end
-    set y_low [expr {$band_top + ($lane - 12) * $side_pitch}]
+    set y_low [expr {$side_bottom + ($lane - 12) * $side_pitch}]
     set y_high [expr {$y_low + $side_pitch}]
   }
   set region [odb::dbRegion_create $block lane_$lane]
