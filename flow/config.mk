@@ -13,7 +13,9 @@ export NUM_CORES = 8
 # root, so make runs there.
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+# flow.sdc is func.sdc with scan_en left free for repair.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Run-time fakeram Liberty, made by scripts/make_fakeram_libs.py without power groups
 export FAKERAM_LIB_DIR ?= $(PROJECT_ROOT)/build/fakeram
@@ -60,15 +62,35 @@ export LANE_DENSITY = 0.60
 # the guide after global placement and would leave their logic behind.
 export HUB_INSTANCES ?=
 
+# Scan
+# Flops become scan flops after the floorplan and are stitched into chains
+# by location after global placement.
+export SCAN_SWAP_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_adopt.tcl
+# Cells that global placement left in the lane band must cross a lane
+# region to leave it, up to 82 um in run-5, beyond the legalizer's default
+# reach of 27 um (DPL-0017).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 
+# Clock tree
+# The hooks root the trees, hold the SRAM clock pins out of the tree and
+# repair timing once the constraints have been read again with the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+
 # Routing
+export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
