@@ -305,7 +305,8 @@ def main():
 
 
 def trace_chain(terms, start, end):
-    # Follow a chain through scan flops, buffers, inverters and lockup latches
+    # Follow a chain through scan flops and lockup latches, and through the
+    # buffers and inverters between them
     if start not in terms or end not in terms:
         return 0
     net = terms[start].getNet()
@@ -313,25 +314,47 @@ def trace_chain(terms, start, end):
     seen = set()
     while net is not None and net.getName() not in seen:
         seen.add(net.getName())
-        if any(term.getName() == end for term in net.getBTerms()):
+        step = next_stage(net, end, seen)
+        if step is None:
+            return 0
+        if step == "end":
             return flops
-        following = None
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            master = inst.getMaster().getName()
-            pin = iterm.getMTerm().getName()
-            if master.startswith("SDF") and pin == "SI":
-                flops += 1
-            elif not (master.startswith(("BUF", "INV", "DLL", "DHL")) and pin in ("A", "D")):
-                continue
-            outputs = [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
-            if outputs:
-                following = outputs[0]
-                break
-        net = following
+        net, is_flop = step
+        flops += is_flop
     return 0
+
+
+def next_stage(net, end, seen, depth=0):
+    # Find the next scan input or latch behind a net, searching repeaters
+    # breadth first, because a repair buffer on a flop's output can also
+    # feed functional logic
+    if any(term.getName() == end for term in net.getBTerms()):
+        return "end"
+    repeaters = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        outputs = [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+        if not outputs:
+            continue
+        if master.startswith("SDF") and pin == "SI":
+            return outputs[0], 1
+        if master.startswith(("DLL", "DHL")) and pin == "D":
+            return outputs[0], 0
+        if master.startswith(("BUF", "INV", "HB")) and pin == "A":
+            repeaters.append(outputs[0])
+    if depth >= 8:
+        return None
+    for following in repeaters:
+        if following.getName() in seen:
+            continue
+        step = next_stage(following, end, seen, depth + 1)
+        if step is not None:
+            return step
+    return None
 
 
 def finish(report):
