@@ -178,7 +178,8 @@
       "+test=nak",
       "+test=shift",
       "+test=partner",
-      "+test=config"
+      "+test=config",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",

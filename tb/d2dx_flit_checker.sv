@@ -14,6 +14,7 @@ module d2dx_flit_checker (
     int lane;
     int beat;
     logic [15:0] mask;
+    int unsigned flit;
   } corruption_t;
 
   d2dx_link_decoder tx_monitor;
@@ -54,6 +55,10 @@ module d2dx_flit_checker (
   bit unsent_allowed = 0;
   int unsigned unsent_flits = 0;
   corruption_t corruptions [$];
+  corruption_t fired [$];
+  int unsigned flit_count = 0;
+  int aligned_blocks_sent = -1;
+  bit block_before_flit = 0;
 
   // results
   int unsigned errors = 0;
@@ -343,6 +348,15 @@ module d2dx_flit_checker (
     header_t header;
     flit_t repaired;
     bit found;
+    flit_count++;
+
+    // the link enters UP only after two whole blocks with aligned set
+    if (block_before_flit && aligned_blocks_sent >= 0 && aligned_blocks_sent < 2) begin
+      fail($sformatf("first flit after only %0d training blocks with aligned set", aligned_blocks_sent));
+    end
+    block_before_flit = 0;
+    aligned_blocks_sent = 0;
+
     if (!crc_ok) begin
       found = 0;
       foreach (corruptions[i]) begin
@@ -352,6 +366,8 @@ module d2dx_flit_checker (
           if (flit_crc_ok(repaired)) begin
             found = 1;
             flit = repaired;
+            corruptions[i].flit = flit_count;
+            fired.push_back(corruptions[i]);
             corruptions.delete(i);
           end
         end
@@ -470,9 +486,18 @@ module d2dx_flit_checker (
                          (event_now.block_error == 1) ? "status word" : "zero word of a 32-beat block"));
         end
       end
+      if (event_now.new_delays || event_now.align_error || event_now.lost_alignment) begin
+        aligned_blocks_sent = -1;
+      end
       if (event_now.block_valid) begin
         in_replay = 0;
         after_training = 1;
+        block_before_flit = 1;
+        if (!event_now.block_status[0]) begin
+          aligned_blocks_sent = 0;
+        end else if (aligned_blocks_sent >= 0) begin
+          aligned_blocks_sent++;
+        end
         if (tx_reset_pending) begin
           tx_reset_pending = 0;
           transmit_sequence_reset();

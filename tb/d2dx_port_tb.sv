@@ -191,6 +191,18 @@ module d2dx_port_tb;
     scan_edges++;
   end
 
+  // Count transmit cycles and valid words of one lane
+  int rate_lane = 1;
+  int unsigned rate_cycles = 0;
+  int unsigned rate_words = 0;
+
+  always @(posedge tx_clk) begin
+    rate_cycles++;
+    if (tx_valid[rate_lane]) begin
+      rate_words++;
+    end
+  end
+
   // Number core_clk edges, with edge 0 the first that samples core_rst_n high
   always @(posedge core_clk) begin
     core_index++;
@@ -637,6 +649,18 @@ module d2dx_port_tb;
     wait_ns(8 * flits);
   endtask
 
+  // Valid words per tx_clk cycle on one lane
+  task automatic measure_lane_rate(input int lane, input int cycles, output real rate);
+    int unsigned first_cycles;
+    int unsigned first_words;
+    rate_lane = lane;
+    @(posedge tx_clk);
+    first_cycles = rate_cycles;
+    first_words = rate_words;
+    repeat (cycles) @(posedge tx_clk);
+    rate = real'(rate_words - first_words) / real'(rate_cycles - first_cycles);
+  endtask
+
   task automatic bring_up_loopback(input string what);
     far_mode = 0;
     scoreboard.enable = 1;
@@ -696,6 +720,53 @@ module d2dx_port_tb;
     reg_read(REG_EVENT_STATUS, events);
     if (events[bit_index]) begin
       fail($sformatf("%s: EVENT_STATUS bit %0d set (0x%08h)", what, bit_index, events));
+    end
+  endtask
+
+  // Hold the core in reset and check which registers answer
+  task automatic check_core_reset_access(input string what);
+    logic [15:0] core_addresses [] = '{REG_CREDIT_AVAILABLE, REG_TX_FLIT_COUNT, REG_TX_DATA_COUNT, REG_RX_FLIT_COUNT,
+                                       REG_RX_DATA_COUNT, REG_CRC_ERROR_COUNT, REG_NAK_SENT_COUNT, REG_NAK_RECEIVED_COUNT,
+                                       REG_REPLAY_COUNT, REG_TIMESTAMP, REG_NAK_RX_TIME, REG_REPLAY_TIME, REG_SEQ_STATE,
+                                       REG_LANE_DELAY_LO, REG_LANE_DELAY_HI, REG_LANE_SHIFT_LO, REG_LANE_SHIFT_HI,
+                                       REG_SCRIPT_STATUS, REG_CAPTURE_STATUS, SCRIPT_WINDOW, 16'h4FFC, CAPTURE_WINDOW,
+                                       16'hFFFC};
+    logic [15:0] cfg_addresses [] = '{REG_ID, REG_CONTROL, REG_STATUS, REG_EVENT_STATUS, REG_IRQ_ENABLE,
+                                      REG_LANE_OVERFLOW, REG_PRBS_SEED, REG_CREDIT_POOL, REG_REPLAY_TIMEOUT,
+                                      REG_RETRAIN_LIMIT, REG_CAPTURE_CONTROL};
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    core_rst_n = 1'b0;
+    wait_cfg(4);
+    foreach (core_addresses[i]) begin
+      axi_read(core_addresses[i], data, response, done);
+      if (!done || response != RESP_SLVERR) begin
+        fail($sformatf("%s: read of core address 0x%04h in core reset answered %0d", what, core_addresses[i], response));
+      end
+    end
+    expect_response(1, REG_CAPTURE_TRIGGER, RESP_SLVERR);
+    expect_response(1, SCRIPT_WINDOW + 16'h0808, RESP_SLVERR);
+    foreach (cfg_addresses[i]) begin
+      axi_read(cfg_addresses[i], data, response, done);
+      if (!done || response != RESP_OKAY) begin
+        fail($sformatf("%s: read of 0x%04h in core reset answered %0d", what, cfg_addresses[i], response));
+      end
+      if (cfg_addresses[i] == REG_STATUS && data[4] !== 1'b1) begin
+        fail($sformatf("%s: STATUS 0x%08h does not show the core in reset", what, data));
+      end
+    end
+    core_rst_n = 1'b1;
+
+    // nothing has been received since the reset, so training status is clear
+    reg_read(REG_STATUS, data);
+    if (data[3:0] != 4'h0 || data[22:5] != '0) begin
+      fail($sformatf("%s: STATUS 0x%08h just after the core reset", what, data));
+    end
+    wait_cfg(8);
+    reg_read(REG_STATUS, data);
+    if (data != 32'h0 && (control_value & CONTROL_LINK_ENABLE) == 0) begin
+      fail($sformatf("%s: STATUS 0x%08h after the core reset with LINK_ENABLE 0", what, data));
     end
   endtask
 
@@ -814,6 +885,101 @@ module d2dx_port_tb;
     if (scoreboard.corruptions.size() != 0) begin
       fail($sformatf("%s: %0d scripted corruptions never seen", what, scoreboard.corruptions.size()));
     end
+  endtask
+
+  // Fire closely spaced entries across the bank boundary, with missed entries between them
+  //
+  // Every entry has its own corruption, so the order and flit spacing at the pins
+  // show which entry fired where.
+  task automatic run_dense_script(input string what);
+    int first_entry;
+    int last_entry;
+    int flits [$];
+    int entries [$];
+    int fired_before;
+    logic [31:0] script_status;
+    logic [31:0] high;
+    logic [31:0] readback;
+    int missed;
+    first_entry = 248;
+    last_entry = 264;
+    flits = '{120, 124, 126, 127, 130, 131, 136, 137, 144};
+    entries = '{248, 250, 253, 254, 255, 256, 258, 259, 263};
+
+    // entries 1 to 239 still hold the missed fillers of the long script
+    note($sformatf("%s: writing entries 0 and %0d to %0d", what, first_entry - 8, last_entry + 1));
+    script_entry(0, 0, script_high(ACTION_CORRUPT, 0, 0, 16'h0000, 0));
+    for (int entry = first_entry - 8; entry < last_entry; entry++) begin
+      script_entry(entry, 0, script_high(ACTION_CORRUPT, entry % LANES, entry % FLIT_BEATS, 16'(entry + 1), 0));
+    end
+    for (int i = 0; i < entries.size(); i++) begin
+      script_entry(entries[i], flits[i], script_high(ACTION_CORRUPT, (3 * i + 1) % LANES, (i + 2) % FLIT_BEATS, 16'(16'h0101 << i), 0));
+    end
+
+    // the entry after END names a passed flit, so a fetch of it would count as missed
+    script_entry(last_entry, 148, script_high(ACTION_END, 0, 0, 0, 0));
+    script_entry(last_entry + 1, 1, script_high(ACTION_CORRUPT, 7, 7, 16'h0808, 0));
+    missed = last_entry - entries.size();
+
+    // read back both sides of the boundary
+    for (int entry = first_entry; entry <= last_entry + 1; entry++) begin
+      int index;
+      index = -1;
+      for (int i = 0; i < entries.size(); i++) begin
+        if (entries[i] == entry) index = i;
+      end
+      if (entry == last_entry) begin
+        high = script_high(ACTION_END, 0, 0, 0, 0);
+      end else if (entry == last_entry + 1) begin
+        high = script_high(ACTION_CORRUPT, 7, 7, 16'h0808, 0);
+      end else if (index >= 0) begin
+        high = script_high(ACTION_CORRUPT, (3 * index + 1) % LANES, (index + 2) % FLIT_BEATS, 16'(16'h0101 << index), 0);
+      end else begin
+        high = script_high(ACTION_CORRUPT, entry % LANES, entry % FLIT_BEATS, 16'(entry + 1), 0);
+      end
+      reg_read(SCRIPT_WINDOW + 16'(8 * entry + 4), readback);
+      if (readback != high) begin
+        fail($sformatf("%s: entry %0d high word 0x%08h, written 0x%08h", what, entry, readback, high));
+      end
+    end
+
+    // run it and compare the fired corruptions with the script
+    fired_before = scoreboard.fired.size();
+    for (int i = 0; i < entries.size(); i++) begin
+      scoreboard.expect_corruption((3 * i + 1) % LANES, (i + 2) % FLIT_BEATS, 16'(16'h0101 << i));
+    end
+    script_start();
+    wait_script_done(8000, what);
+    reg_read(REG_SCRIPT_STATUS, script_status);
+    note($sformatf("%s: SCRIPT_STATUS 0x%08h", what, script_status));
+    if (script_status[9] || !script_status[10]) begin
+      fail($sformatf("%s: engine not stopped at END (SCRIPT_STATUS 0x%08h)", what, script_status));
+    end
+    if (int'(script_status[31:16]) != missed) begin
+      fail($sformatf("%s: MISSED %0d, expected %0d", what, script_status[31:16], missed));
+    end
+    if (int'(script_status[8:0]) != last_entry) begin
+      fail($sformatf("%s: entry index %0d at the stop, the END entry is %0d", what, script_status[8:0], last_entry));
+    end
+    wait_flits(60);
+    settle_and_check(what, 1);
+    script_stop();
+    if (scoreboard.fired.size() != fired_before + entries.size()) begin
+      fail($sformatf("%s: %0d of %0d entries fired", what, scoreboard.fired.size() - fired_before, entries.size()));
+      return;
+    end
+    for (int i = 0; i < entries.size(); i++) begin
+      int position;
+      position = fired_before + i;
+      if (scoreboard.fired[position].mask != 16'(16'h0101 << i)) begin
+        fail($sformatf("%s: corruption %0d at the pins has mask 0x%04h, entry %0d has 0x%04h", what, i,
+                       scoreboard.fired[position].mask, entries[i], 16'(16'h0101 << i)));
+      end else if (int'(scoreboard.fired[position].flit - scoreboard.fired[fired_before].flit) != flits[i] - flits[0]) begin
+        fail($sformatf("%s: entry %0d fired %0d flits after entry %0d, its flit number is %0d later", what, entries[i],
+                       scoreboard.fired[position].flit - scoreboard.fired[fired_before].flit, entries[0], flits[i] - flits[0]));
+      end
+    end
+    note($sformatf("%s: %0d entries fired in order at their flit spacing, %0d missed", what, entries.size(), missed));
   endtask
 
   // Check a capture that a replay start triggered, walking bank 1 in time order
@@ -1271,6 +1437,15 @@ module d2dx_port_tb;
       end else begin
         access_after_release(which, what);
       end
+      if (which == 0) begin
+        logic [31:0] status;
+
+        // no training block has come back yet
+        reg_read(REG_STATUS, status);
+        if (status[3:2] != 2'b00 || status[1:0] == 2'(LINK_UP)) begin
+          fail($sformatf("%s: STATUS 0x%08h just after the core reset", what, status));
+        end
+      end
       wait_link_up(4000, what);
       note($sformatf("%s: link up again", what));
       wait_flits(60);
@@ -1479,6 +1654,7 @@ module d2dx_port_tb;
 
     // a script across the bank boundary that stops after entry 511
     run_long_script("both banks");
+    run_dense_script("dense script");
 
     // one corruption every 32 flits over 1,100 flits
     reg_read(REG_NAK_SENT_COUNT, naks_before);
@@ -1589,9 +1765,15 @@ module d2dx_port_tb;
       pulse_tx_reset("recover from the full shift");
       settle_and_check("after the full shift", 1);
     end else begin
+      real rate;
       wait_flits(20);
       reg_read(REG_CRC_ERROR_COUNT, crc_before);
-      wait_flits(300);
+      measure_lane_rate(1, 2000, rate);
+      note($sformatf("full shift: %.3f words per tx_clk cycle on lane 1", rate));
+      if (rate < 0.85) begin
+        fail($sformatf("full shift of lane 0 carries %.3f beats per cycle, below 0.854", rate));
+      end
+      wait_flits(50);
       reg_read(REG_CRC_ERROR_COUNT, crc_after);
       if (crc_after != crc_before) begin
         fail($sformatf("%0d CRC errors after retraining at the full shift", crc_after - crc_before));
@@ -1623,6 +1805,37 @@ module d2dx_port_tb;
     pulse_tx_reset("clear the refused shift");
     settle_and_check("refused shift", 1);
 
+    // four beats on lane 4 keep full rate, also while TX_DATA_ENABLE toggles
+    begin
+      real rate;
+      pulse_tx_reset("before the lane 4 shift");
+      clear_events();
+      script_entry(0, 20, script_high(ACTION_SHIFT, 4, 0, 0, 4));
+      script_entry(1, 0, script_high(ACTION_END, 0, 0, 0, 0));
+      scoreboard.expect_shift(4, 4);
+      script_start();
+      wait_script_done(4000, "lane 4 shift");
+      wait_link_retrained(3000, "lane 4 shift");
+      script_stop();
+      clear_events();
+      expect_read(REG_LANE_SHIFT_LO, 32'h0004_0000, "shift of lane 4");
+      wait_flits(20);
+      measure_lane_rate(4, 1500, rate);
+      note($sformatf("lane 4 shifted by 4: %.3f words per tx_clk cycle", rate));
+      if (rate < 0.99) begin
+        fail($sformatf("a 4-beat shift of lane 4 carries %.3f beats per cycle, not full rate", rate));
+      end
+      for (int i = 0; i < 12; i++) begin
+        stop_traffic();
+        wait_ps(random_range(0, 30000));
+        start_traffic();
+        wait_ps(random_range(0, 30000));
+      end
+      settle_and_check("lane 4 shift", 1);
+      expect_no_event(EVENT_CRC_ERROR, "lane 4 shift");
+      expect_no_event(EVENT_EB_OVERFLOW, "lane 4 shift");
+    end
+
     // a nak while a shift is made, at several distances, the last one a full shift
     for (int distance = 4; distance <= 12; distance += 4) begin
       string what;
@@ -1643,6 +1856,156 @@ module d2dx_port_tb;
       wait_flits(40);
       settle_and_check(what, 1);
       script_stop();
+    end
+  endtask
+
+  // Each lane in turn the latest by phase, then elastic buffers filled by a stopped lane clock
+  task automatic run_lanes();
+    int skews [LANES];
+    int stopped [2] = '{0, 9};
+    logic [31:0] overflow;
+    real lowest_latency;
+    real highest_latency;
+    random_skews(2000);
+    bring_up_loopback("lanes");
+    for (int lane = 0; lane < LANES; lane++) begin
+      string what;
+      real latency;
+      what = $sformatf("lane %0d latest", lane);
+      for (int k = 0; k < LANES; k++) begin
+        skews[k] = (k == lane) ? 950 : 300;
+      end
+
+      // release every lane in the same beat, so that no release offset adds to the latency
+      rx_rst_n = 1'b0;
+      wait_ns(34);
+      set_skews(skews);
+      @(posedge tx_clk);
+      #100ps;
+      rx_rst_n = 1'b1;
+      wait_link_up(4000, what);
+      clear_events();
+      wait_flits(10);
+      measure_rx_latency(what, latency);
+      if (lane == 0) begin
+        lowest_latency = latency;
+        highest_latency = latency;
+      end
+      if (latency < lowest_latency) lowest_latency = latency;
+      if (latency > highest_latency) highest_latency = latency;
+      expect_no_event(EVENT_CRC_ERROR, what);
+      expect_no_event(EVENT_EB_OVERFLOW, what);
+      expect_read(REG_LANE_OVERFLOW, 32'h0, what);
+    end
+    note($sformatf("lane phases: receive latency %.2f to %.2f cycles over the latest lane", lowest_latency, highest_latency));
+    if (highest_latency - lowest_latency > 0.5) begin
+      fail($sformatf("receive latency depends on which lane is latest (%.2f to %.2f cycles)", lowest_latency, highest_latency));
+    end
+    settle_and_check("lane phases", 1);
+
+    // six missing edges on one lane leave the other buffers short of full
+    foreach (stopped[i]) begin
+      string what;
+      int lane;
+      lane = stopped[i];
+      what = $sformatf("lane %0d clock stopped for 6 cycles", lane);
+      note(what);
+      clear_events();
+      @(posedge tx_clk);
+      phy.lane_hold[lane] = 1;
+      repeat (6) @(posedge tx_clk);
+      phy.lane_hold[lane] = 0;
+      wait_flits(10);
+      expect_read(REG_LANE_OVERFLOW, 32'h0, what);
+      expect_no_event(EVENT_EB_OVERFLOW, what);
+
+      // 24 missing edges overflow every running lane
+      what = $sformatf("lane %0d clock stopped for 24 cycles", lane);
+      retrain_rx(skews, what);
+      clear_events();
+      @(posedge tx_clk);
+      phy.lane_hold[lane] = 1;
+      repeat (24) @(posedge tx_clk);
+      phy.lane_hold[lane] = 0;
+      wait_flits(10);
+      reg_read(REG_LANE_OVERFLOW, overflow);
+      note($sformatf("%s: LANE_OVERFLOW 0x%04h", what, overflow[15:0]));
+      if (overflow != (32'hFFFF & ~(32'h1 << lane))) begin
+        fail($sformatf("%s: LANE_OVERFLOW 0x%08h, expected every lane but %0d", what, overflow, lane));
+      end
+      reg_read(REG_EVENT_STATUS, overflow);
+      if (!overflow[EVENT_EB_OVERFLOW] || !overflow[EVENT_LINK_DOWN]) begin
+        fail($sformatf("%s: EVENT_STATUS 0x%08h lacks EB_OVERFLOW or LINK_DOWN", what, overflow));
+      end
+      retrain_rx(skews, what);
+      reg_write(REG_LANE_OVERFLOW, 32'h0000_FFFF);
+      clear_events();
+      wait_flits(30);
+      settle_and_check(what, 1);
+    end
+
+    // every lane but 4 one beat late, so that lane 4 alone holds the fewest transmit entries
+    begin
+      string what;
+      int entry;
+      logic [31:0] crc_before;
+      logic [31:0] crc_after;
+      what = "every lane but 4 shifted";
+      note(what);
+      for (int k = 0; k < LANES; k++) begin
+        skews[k] = (k == 4) ? 1300 : 300;
+      end
+      retrain_rx(skews, what);
+      // lane 11 goes to the full range, which runs the other FIFOs near empty and its own near full
+      entry = 0;
+      for (int k = 0; k < LANES; k++) begin
+        if (k != 4) begin
+          script_entry(entry, 20 + entry, script_high(ACTION_SHIFT, k, 0, 0, (k == 11) ? DESKEW_DEPTH : 1));
+          scoreboard.expect_shift(k, (k == 11) ? DESKEW_DEPTH : 1);
+          entry++;
+        end
+      end
+      script_entry(entry, 0, script_high(ACTION_END, 0, 0, 0, 0));
+      script_start();
+      wait_script_done(40000, what);
+      wait_link_up(4000, what);
+      script_stop();
+      expect_read(REG_LANE_SHIFT_LO, 32'h1110_1111, what);
+      expect_read(REG_LANE_SHIFT_HI, 32'h1111_6111, what);
+      wait_flits(20);
+      clear_events();
+      reg_read(REG_CRC_ERROR_COUNT, crc_before);
+      wait_flits(250);
+      reg_read(REG_CRC_ERROR_COUNT, crc_after);
+      if (crc_after != crc_before) begin
+        fail($sformatf("%s: %0d CRC errors with lane 4 nearest empty", what, crc_after - crc_before));
+      end
+      expect_no_event(EVENT_LINK_DOWN, what);
+      settle_and_check(what, 1);
+      pulse_tx_reset("clear the shifts");
+      expect_read(REG_LANE_SHIFT_HI, 32'h0, "shifts after a tx reset");
+    end
+
+    // an rx reset while lane 6 has no clock, which returns during the reset or up to two beats after it
+    for (int round = 0; round < 2; round++) begin
+      string what;
+      what = $sformatf("rx reset with lane 6 stopped, clock back %s release", round ? "after" : "before");
+      note(what);
+      phy.lane_hold[6] = 1;
+      wait_ps(random_range(2000, 12000));
+      rx_rst_n = 1'b0;
+      wait_ns(16);
+      if (round == 0) phy.lane_hold[6] = 0;
+      wait_ns(18);
+      rx_rst_n = 1'b1;
+      wait_ps(random_range(200, 1800));
+      phy.lane_hold[6] = 0;
+      wait_link_retrained(4000, what);
+      reg_write(REG_LANE_OVERFLOW, 32'h0000_FFFF);
+      clear_events();
+      wait_flits(40);
+      expect_no_event(EVENT_CRC_ERROR, what);
+      settle_and_check(what, 1);
     end
   endtask
 
@@ -1784,6 +2147,8 @@ module d2dx_port_tb;
 
     // defaults and the register map
     expect_read(REG_ID, 32'hD2D0_0100, "ID");
+    expect_read(REG_STATUS, 32'h0, "STATUS after power-on");
+    check_core_reset_access("core reset before link-up");
     expect_read(REG_CONTROL, 32'h0000_00F0, "CONTROL default");
     expect_read(REG_EVENT_STATUS, 32'h0, "EVENT_STATUS default");
     expect_read(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE default");
@@ -1836,6 +2201,20 @@ module d2dx_port_tb;
       fail("cfg_irq high after LINK_UP was cleared");
     end
 
+    // a core reset after link-up with LINK_ENABLE cleared clears the far side's aligned bit
+    reg_read(REG_STATUS, data);
+    if (data[3:0] != 4'hE) begin
+      fail($sformatf("STATUS 0x%08h with the link up", data));
+    end
+    stop_traffic();
+    wait_flits(20);
+    reg_write(REG_CONTROL, CONTROL_ALL_QUEUES);
+    wait_flits(4);
+    scoreboard.expect_sequence_reset(1);
+    check_core_reset_access("core reset after link-up");
+    start_traffic();
+    wait_link_up(3000, "config after core reset");
+
     // capture window while armed
     reg_write(REG_CAPTURE_CONTROL, (32'h40 << 8) | 32'h1);
     expect_response(0, CAPTURE_WINDOW, RESP_SLVERR);
@@ -1851,6 +2230,67 @@ module d2dx_port_tb;
       fail($sformatf("trigger entry lacks event tag bit 6 (0x%08h)", data));
     end
     expect_read(CAPTURE_WINDOW + 16'd36, 32'h0, "capture word 9");
+
+    // capture armed with no trigger, a window write refused, then disarmed by clearing ENABLE
+    reg_write(REG_CAPTURE_CONTROL, 32'h1);
+    expect_response(1, CAPTURE_WINDOW + 16'd64, RESP_SLVERR);
+    reg_read(REG_CAPTURE_STATUS, data);
+    if (!data[0] || data[1]) begin
+      fail($sformatf("capture without a trigger mask: CAPTURE_STATUS 0x%08h", data));
+    end
+    reg_write(REG_CAPTURE_CONTROL, 32'h0);
+    wait_cfg(4);
+    reg_read(REG_CAPTURE_STATUS, data);
+    if (data[0] || data[1] || data[2]) begin
+      fail($sformatf("capture still armed after ENABLE was cleared: CAPTURE_STATUS 0x%08h", data));
+    end
+    reg_read(REG_STATUS, data);
+    if (data[6]) begin
+      fail($sformatf("STATUS 0x%08h shows capture armed after ENABLE was cleared", data));
+    end
+
+    // a reserved script action stops the engine with SCRIPT_ERROR
+    clear_events();
+    script_entry(0, 10, 32'h0000_0004);
+    script_start();
+    wait_flits(30);
+    reg_read(REG_SCRIPT_STATUS, data);
+    if (data[9]) begin
+      fail($sformatf("reserved script action: engine still running (SCRIPT_STATUS 0x%08h)", data));
+    end
+    reg_read(REG_EVENT_STATUS, data);
+    if (!data[EVENT_SCRIPT_ERROR]) begin
+      fail($sformatf("reserved script action: no SCRIPT_ERROR (EVENT_STATUS 0x%08h)", data));
+    end
+    script_stop();
+    clear_events();
+
+    // a read response held by rready low stays valid and unchanged
+    begin
+      logic [31:0] held;
+      cfg_step();
+      araddr = REG_ID;
+      arvalid = 1'b1;
+      rready = 1'b0;
+      do @(negedge cfg_clk); while (!arready);
+      cfg_step();
+      arvalid = 1'b0;
+      while (!rvalid) @(negedge cfg_clk);
+      held = rdata;
+      repeat (3) begin
+        @(negedge cfg_clk);
+        if (!rvalid || rdata !== held) begin
+          fail($sformatf("read response changed while rready was low (rvalid %b, rdata 0x%08h)", rvalid, rdata));
+        end
+      end
+      cfg_step();
+      rready = 1'b1;
+      cfg_step();
+      rready = 1'b0;
+      if (held !== 32'hD2D0_0100) begin
+        fail($sformatf("ID read with rready held low returns 0x%08h", held));
+      end
+    end
 
     // a write and a read waiting together: the write goes first
     cfg_step();
@@ -1979,6 +2419,7 @@ module d2dx_port_tb;
       "shift": run_shift();
       "partner": run_partner();
       "config": run_config();
+      "lanes": run_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
