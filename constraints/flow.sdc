@@ -9,10 +9,3 @@ source constraints/func.sdc
 # so the flow's hold repair also covers shifting. Sign-off times func and
 # shift each with its own case analysis.
 unset_case_analysis [get_ports scan_en]
-
-# Lockup latches pass data between clocks only while shifting, when every
-# clock is scan_clk, so their paths into another functional clock are false.
-set lockup_latches [get_cells -quiet -filter "ref_name =~ DLL*" *]
-if {[llength $lockup_latches]} {
-  set_false_path -from $lockup_latches
-}

@@ -43,6 +43,16 @@ set_case_analysis 0 [get_ports scan_mode]
 # scan_en is low for the same reason.
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan lockup latches
+# A lockup latch passes data from one clock's scan flops to the next
+# clock's scan input, which only shifting uses, when every clock is
+# scan_clk. The functional clocks on either side are unrelated, so these
+# paths are false in this mode. The latches exist from chain stitching on.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_false_path -from $lockup_latches
+}
+
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -8,6 +8,10 @@ export DESIGN_NICKNAME = d2dx_port
 export PLATFORM = asap7
 export NUM_CORES = 8
 
+# The stock metrics reports time every path from each input, and scan_en
+# gates the bank clocks, so those reports ran without end here.
+export SKIP_REPORT_METRICS = 1
+
 # Sources and constraints
 # func.sdc sources constraints/crossings.sdc by its path from the project
 # root, so make runs there.
