@@ -38,6 +38,19 @@ place_clock_mux u_cfg_clk_mux.u_cell [expr {$root_x + [ord::microns_to_dbu 2.16]
 place_clock_mux u_tx_clk_mux.u_cell [expr {$notch_x - $margin - [ord::microns_to_dbu 4.32]}] \
   [expr {[$core yMin] + 4 * $row_height}]
 
+# Release the lane regions
+# The regions have kept each lane's logic behind its pins through placement.
+# The lanes' clock trees and repair buffers belong inside them, which the
+# legalizer would refuse to non-members (DPL-0036 on the tree's dummy loads
+# in run-5), so the regions are removed and the cells stay where they are.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+puts "cts: lane regions released"
+
 # Hold the SRAM clock pins out of the tree
 # The tree builder gives macros a tree of their own, clocked well ahead of
 # the registers around them. Their clock pins are disconnected here and

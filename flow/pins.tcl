@@ -6,7 +6,7 @@ set notch_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
 set die_top [ord::dbu_to_microns [$die yMax]]
 
 # Pins sit on M5 on the north and south edges and on M4 on the notch side,
-# seven tracks apart and 0.192 um long from the edge.
+# up to seven tracks apart, closer where a lane is narrow, and 0.192 um long from the edge.
 set track 0.048
 set track_offset 0.012
 set pin_pitch [expr {7 * $track}]
@@ -43,11 +43,16 @@ proc region_box {name} {
 for {set lane 0} {$lane < 12} {incr lane} {
   lassign [region_box lane_$lane] x_low y_low x_high y_high
   set names [lane_pins $lane]
-  set x [expr {($x_low + $x_high) / 2 - ([llength $names] - 1) * $pin_pitch / 2}]
+  set tracks [expr {min(7, int(($x_high - $x_low) / ([llength $names] * $track)))}]
+  if {$tracks < 2} {
+    error "pins: lane $lane's region is too narrow for its pins"
+  }
+  set south_pitch [expr {$tracks * $track}]
+  set x [expr {($x_low + $x_high) / 2 - ([llength $names] - 1) * $south_pitch / 2}]
   foreach name $names {
     place_pin -pin_name $name -layer M5 -location [list [on_track $x] [expr {$pin_length / 2}]] \
       -pin_size [list 0.024 $pin_length]
-    set x [expr {$x + $pin_pitch}]
+    set x [expr {$x + $south_pitch}]
   }
 }
 
