@@ -42,10 +42,9 @@ proc net_driver_location {net} {
   return {}
 }
 
-# Join each SRAM clock pin to its tree's nearest leaf
-# A macro behind a bank clock gate goes back on the gate's output, which has
-# no other load. A macro on core_clk goes on the leaf net whose buffer is
-# nearest to its clock pin, so it is clocked with the registers around it.
+# Join each held SRAM clock pin to its tree's nearest leaf
+# The macro goes on the leaf net whose buffer is nearest to its clock pin,
+# so it is clocked with the registers around it.
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
   set iterm [[$block findInst $inst_name] findITerm clk]

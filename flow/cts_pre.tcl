@@ -51,10 +51,14 @@ foreach region [$block getRegions] {
 }
 puts "cts: lane regions released"
 
-# Hold the SRAM clock pins out of the tree
-# The tree builder gives macros a tree of their own, clocked well ahead of
-# the registers around them. Their clock pins are disconnected here and
-# joined to the register tree's nearest leaf after it is built.
+# Hold the SRAM clock pins of core_clk out of the tree
+# The tree builder gives macros on a register net a tree of their own,
+# clocked well ahead of the registers around them. Those clock pins are
+# disconnected here and joined to the register tree's nearest leaf after
+# it is built. A macro behind a bank clock gate stays on the gate's output,
+# whose only loads are the bank's macros, so the builder gives that net a
+# small tree of its own below the gate (unbuffered, the gate's output
+# reached the far stack 1.1 ns late in run-5).
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -63,6 +67,15 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm clk]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "cts: macro [$inst getName] has no connected clock pin"
+  }
+  set gated 0
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {$gated} {
+    continue
   }
   lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
   $iterm disconnect
