@@ -94,6 +94,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
+# Timing is repaired once, after the tree. The stock repair at global route
+# is skipped in this first pass to keep a run to GDS within a few hours.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

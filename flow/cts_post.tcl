@@ -81,7 +81,10 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
-# Repair setup and hold, then legalize
-repair_timing_helper
-detailed_placement
+# Repair setup, then hold, then legalize
+# Hold repair is bounded, because in run-5 it kept adding buffers for
+# thousands of iterations without lowering the total.
+repair_timing_helper -setup
+repair_timing_helper -hold -max_iterations 2000
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
