@@ -71,6 +71,7 @@ export HUB_INSTANCES ?=
 # by location after global placement.
 export SCAN_SWAP_TCL = $(FLOW_DIR)/scan_swap.tcl
 export SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_LIMIT = 1000
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl

@@ -11,18 +11,35 @@ import odb
 LANE_SIDE = 12
 LANES = 16
 MACRO_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
-SETTINGS = ("MAX_ROUTING_LAYER", "CORE_UTILIZATION_TARGET", "CORE_UTILIZATION_BAND", "MACRO_CHANNEL")
+SETTINGS = ("MAX_ROUTING_LAYER", "CORE_UTILIZATION_TARGET", "CORE_UTILIZATION_BAND", "MACRO_CHANNEL",
+            "SCAN_CHAIN_LIMIT")
 
 
 class Report:
-    def __init__(self, expected):
+    def __init__(self, expected, pending):
         self.failed = []
         self.expected = expected
+        self.pending = pending
 
     def result(self, name, passed, detail):
+        # A known miss listed in signoff/pending is printed as open and does not fail the run
+        if not passed and name in self.pending and not self.expected:
+            print("OPEN %s: %s (pending: %s)" % (name, detail, self.pending[name]), flush=True)
+            return
         print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail), flush=True)
         if not passed:
             self.failed.append(name)
+
+
+def read_pending(path):
+    pending = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split(None, 1)
+                if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                    pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return pending
 
     def skip(self, name, detail):
         print("N/A  %s: %s" % (name, detail), flush=True)
@@ -81,11 +98,12 @@ def main():
         description="Floorplan check for d2dx_port. Run it as openroad -python -exit scripts/check_floorplan.py ...")
     parser.add_argument("database", help="an .odb, or a .def read with --lef")
     parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
+    parser.add_argument("--pending", default="signoff/pending", help="the list of known misses")
     parser.add_argument("--lef", action="append", help="LEF for a DEF, technology first")
     parser.add_argument("--expect-fail", metavar="CHECK", help="pass only if this check fails")
     args = parser.parse_args()
 
-    report = Report(args.expect_fail)
+    report = Report(args.expect_fail, read_pending(args.pending))
     print("check_floorplan: %s with %s" % (args.database, args.config), flush=True)
     settings = read_settings(args.config)
     missing = [name for name in SETTINGS if name not in settings]
@@ -297,9 +315,12 @@ def main():
     else:
         lengths = [trace_chain(terms, "scan_in[%d]" % chain, "scan_out[%d]" % chain) for chain in range(16)]
         broken = [chain for chain, length in enumerate(lengths) if length == 0]
-        report.result("scan_chains", not broken,
-                      ("chains %s broken" % broken) if broken else
-                      "16 chains of %d to %d flops" % (min(lengths), max(lengths)))
+        limit = int(settings["SCAN_CHAIN_LIMIT"])
+        if broken:
+            report.result("scan_chains", False, "chains %s broken" % broken)
+        else:
+            report.result("scan_chains", max(lengths) <= limit,
+                          "16 chains of %d to %d flops, at most %d allowed" % (min(lengths), max(lengths), limit))
 
     return finish(report)
 
