@@ -47,10 +47,13 @@ set_case_analysis 0 [get_ports scan_en]
 # A lockup latch passes data from one clock's scan flops to the next
 # clock's scan input, which only shifting uses, when every clock is
 # scan_clk. The functional clocks on either side are unrelated, so these
-# paths are false in this mode. The latches exist from chain stitching on.
+# paths get the crossing bound and no hold check in this mode. The latches
+# exist from chain stitching on.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-  set_false_path -from $lockup_latches
+  set_max_delay 600 -ignore_clock_latency -from $lockup_latches
+  # Hold across the unrelated clocks is only checked in shift mode, where one clock drives both sides.
+  set_false_path -hold -from $lockup_latches
 }
 
 # Drive and load
@@ -80,6 +83,19 @@ set_input_delay -max 940 {*}$cfg_outside $axi_inputs
 set_input_delay -min 0 {*}$cfg_outside $axi_inputs
 set_output_delay -max 940 {*}$cfg_outside $axi_outputs
 set_output_delay -min 0 {*}$cfg_outside $axi_outputs
+
+# Scan ports, held static by the tester in functional operation
+# Each chain starts on core_clk or cfg_clk flops and ends on its lane's
+# rx_clk flops, so the ports are timed against those clocks, with half a
+# period each way.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay -max 470 {*}[at_mean_arrival core_clk] $scan_inputs
+set_input_delay -min 0 {*}[at_mean_arrival core_clk] $scan_inputs
+for {set chain 0} {$chain < 16} {incr chain} {
+  set scan_output [get_ports [format {scan_out[%d]} $chain]]
+  set_output_delay -max 500 {*}[at_mean_arrival rx_clk_$chain] $scan_output
+  set_output_delay -min 0 {*}[at_mean_arrival rx_clk_$chain] $scan_output
+}
 
 # Asynchronous resets
 foreach reset {core_rst_n cfg_rst_n rx_rst_n tx_rst_n} {
