@@ -9,9 +9,12 @@ FLOW_WORK := $(BUILD)/orfs
 RESULTS := $(FLOW_WORK)/results/asap7/d2dx_port/base
 SIGNOFF_CONFIG := signoff/d2dx_port.toml
 
-# ORFS, with the project's settings and pinned threads
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	FAKERAM_LIB_DIR=$(BUILD)/fakeram NUM_CORES=8 DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+# ORFS, with the project's settings and pinned threads: 8 through
+# placement, 12 from the clock tree on
+ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FAKERAM_LIB_DIR=$(BUILD)/fakeram DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+ORFS = $(MAKE) $(ORFS_ARGS) NUM_CORES=8
+ORFS_LATE = $(MAKE) $(ORFS_ARGS) NUM_CORES=12
 
 .PHONY: all model fakeram-libs synth floorplan global-place place cts route final check-floorplan \
 	signoff-function signoff-early signoff pytest ci clean check-slvt check-fourstate scan-sim scan-sim-case reports check-reports \
@@ -43,13 +46,13 @@ place: floorplan
 	$(ORFS) place
 
 cts: place
-	$(ORFS) cts
+	$(ORFS_LATE) cts
 
 route: cts
-	$(ORFS) route
+	$(ORFS_LATE) route
 
 final: route
-	$(ORFS) finish
+	$(ORFS_LATE) finish
 
 # the floorplan check, and its two bad inputs, each of which must fail
 check-floorplan:

@@ -87,15 +87,47 @@ Each lane has an inclusive region directly behind its pins that holds its
 receive front end, its transmit FIFO and the synchronizers of its four
 Gray buses. Lane logic is found by instance name (``gen_lane[k].``) and,
 for unnamed gates, by loads that all lie in one lane. The regions are
-sized for ``LANE_DENSITY`` (0.60 of the region area). Lanes 0 to 11 share
-the south band at a 12 um pitch, and lanes 12 to 15 share the notch side
-above it as horizontal strips.
+sized for ``LANE_DENSITY`` (0.60 of the region area). Lanes 12 to 15 stand
+in a column up the notch's west side, one above the other, beside their
+pins. The column starts above a square at the notch's foot (32 rows) that
+is kept free for the tx_clk root and the PHY reset buffers. Lanes 0 to 11
+share the south band west of the column, each as wide as the band allows
+(9.3 um in run-5) and as deep as its logic needs (111.5 um with scan
+flops). Their pins are spaced to fit the region's width.
 
 This OpenROAD's global placer stops on regions (GPL-0305), so the regions
 are held back from global placement and restored afterwards, and each
 lane's cells are then spread over its region by their rank in x and y.
 Before detailed placement, unassigned cells that stand inside a region
-join it while it stays below 72% full.
+join it while it stays below 72% full. Cells that global placement left in
+the band must cross a region to leave it, so the legalizer's reach is
+100 um. Legalization then moves many cells, and the wire length grew by
+65% in run-5, which costs timing.
+
+The regions are released before the clock tree is built, once every lane
+cell stands in place, because the lanes' own tree and repair buffers
+belong inside them and the legalizer refuses non-members there.
+
+Scan
+----
+
+After the floorplan every DFFHQN flop is rebuilt as the SDFH of its Vt,
+with SE on ``scan_en`` (``flow/scan_swap.tcl``). The 38 reset synchronizer
+flops have asynchronous resets, which no ASAP7 scan flop has, and stay
+plain. Shift mode bypasses them.
+
+After global placement ``flow/scan_stitch.tcl`` builds 16 chains. Chain k
+takes every flop of lane k's region and of rx_clk[k], and a share of the
+remaining flops by location, so that the chains are equal in length. In a
+chain the flops run by clock (cfg_clk, core_clk, tx_clk, rx_clk[k]), each
+clock's flops in a serpentine, with a lockup latch (DLLx1) clocked by the
+launching clock at every change of clock. A synchronizer's second stage
+follows its first, and no chain ends on a first stage. The chain file
+``scan_chains.txt`` beside the database lists every element.
+
+With 17,277 scan flops, 16 chains hold 1,079 or 1,080 flops each, above
+the plan's 1,000 (listed in ``signoff/pending``). The plan fixes 16 scan
+ports, so the limit can only be met with fewer flops.
 
 Power grid
 ----------
@@ -155,7 +187,31 @@ Clocking
      - Trunk along both arms of the lane band; 350 ps insertion
 
 A clock mux at each of the 19 roots selects scan_clk in shift mode. The
-clock trees have not been built yet.
+tree hooks (``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``) do the
+following:
+
+* The core_clk and cfg_clk muxes are placed side by side just south of
+  their north pins, and the tx_clk mux in the square at the notch's foot.
+  Each rx_clk mux stands in its lane's region.
+* Tree wires are estimated with M5's resistance, and clock nets route on
+  M4 to M7.
+* The four replay buffer macros on core_clk are held out of the tree and
+  then joined to the register tree's nearest leaf, so that they are clocked
+  with the registers around them. A capture or script bank's macros stay
+  on their bank gate's output, which gets a small tree of its own.
+* After the tree, the constraints are read again, so that port budgets
+  follow the mean clock arrival. Setup is then repaired, then hold (at most
+  2,000 iterations, with a 15 ps margin), at placement parasitics.
+
+The trees themselves are built by the stock tree builder below each root.
+An own trunk for core_clk and tx_clk is not built yet. cfg_clk is not
+balanced with core_clk yet. Its tree has 255 sinks against core_clk's
+11,411, so the cfg registers are clocked about 150 ps before the core
+registers that they exchange data with, which leaves hold misses that
+repair does not close. A delay chain at the cfg root was tried. Put in
+before the tree, it made the tree builder skip the net (CTS-0105), and
+inserted by the resizer after the tree it stopped on the estimated
+parasitics (EST-0104).
 
 Timing margins
 --------------
@@ -178,5 +234,8 @@ Flow settings
 Synthesis maps at the slow corner with LVT, RVT and SLVT cells and no
 adder map. ``DFFHQx4`` is left out so that every flop has a scan twin
 later. Every OpenROAD stage loads the slow and fast corners with the
-macros' views in both. Signals route on M2 to M7. The thread count is
-pinned at 8.
+macros' views in both. Signals route on M2 to M7. The stock metrics
+reports are skipped, because with scan_en free they time every path from
+each input without end. The thread count is pinned at 8 for synthesis and
+placement and at 12 from the clock tree on (run-5). Timing repair at
+global route is skipped in this first pass.

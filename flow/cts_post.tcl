@@ -71,6 +71,9 @@ foreach entry $::sram_clock_pins {
   puts [format "cts: %-36s clock on %s" $inst_name [$best getName]]
 }
 
+# Keep the tree before repair
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # Time with the built tree
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints compute once the tree exists, so they are read again here.
@@ -86,5 +89,7 @@ report_clock_skew -hold -digits 1
 # thousands of iterations without lowering the total.
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations 2000
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+# Hold buffers in the densest rows need up to about 30 um to find a site,
+# beyond the legalizer's default reach (nine of them failed in run-5).
+detailed_placement -max_displacement {100 100}
 check_placement -verbose

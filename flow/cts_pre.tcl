@@ -32,21 +32,6 @@ set root_y [expr {[$core yMax] - 4 * $row_height}]
 place_clock_mux u_core_clk_mux.u_cell $root_x $root_y
 place_clock_mux u_cfg_clk_mux.u_cell [expr {$root_x + [ord::microns_to_dbu 2.16]}] $root_y
 
-# Delay cfg_clk's root to match core_clk's insertion
-# The cfg_clk tree has 255 sinks and core_clk's 11,411, so in run-5 the cfg
-# registers were clocked about 150 ps before the core registers that they
-# exchange data with, and hold repair on those paths did not converge. A
-# chain of seven buffers at the cfg root (about 20 ps each at SS) makes up
-# the difference before the tree is built below it.
-set cfg_root [[[$block findInst u_cfg_clk_mux.u_cell] findITerm Y] getNet]
-lassign [[$block findInst u_cfg_clk_mux.u_cell] getLocation] chain_x chain_y
-for {set stage 0} {$stage < 7} {incr stage} {
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$cfg_root getName] \
-    -location [list [ord::dbu_to_microns $chain_x] [ord::dbu_to_microns [expr {$chain_y - ($stage + 1) * $row_height}]]] \
-    -buffer_name cfg_clk_delay_$stage -net_name cfg_clk_delay_$stage
-}
-puts "cts: cfg_clk root delayed by 7 buffers"
-
 # Root tx_clk in the corner square at the notch's foot
 # The tx_clk pin enters there, and the lane band runs west along the south
 # edge and north up the notch side from it, so both arms start at the root.

@@ -11,6 +11,10 @@ foreach inst [$block getInsts] {
   set m [$inst getMaster]
   set g [$inst getGroup]
   set gname [expr {$g eq "NULL" ? "-" : [$g getName]}]
+  # After the tree the lane groups are gone, so lane cells are found by name
+  if {$gname eq "-" && [regexp {^gen_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> lane]} {
+    set gname lane_$lane
+  }
   if {[$m isBlock]} { set kind macro } elseif {[string match TAPCELL* [$m getName]]} { set kind tap } else { set kind cell }
   puts $out "$kind $gname [$b xMin] [$b yMin] [$b xMax] [$b yMax] [$inst getOrient]"
 }
