@@ -11,14 +11,14 @@ set margin [expr {[$core xMin] - [$die xMin]}]
 # to M7, and M5 is the typical layer of its long runs.
 set_wire_rc -clock -layer M5
 
-# Move a clock mux to a point and keep it there
+# Move a clock mux to a point, for the legalizer to snap to its row
 proc place_clock_mux {name x y} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
     error "cts: clock mux $name not found"
   }
   $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
+  $inst setPlacementStatus PLACED
   puts [format "cts: %-28s at (%.2f %.2f)" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
