@@ -8,7 +8,7 @@ hazards. A second round read the plan against the requirements for the
 cases marked R. The table keeps each fault that held, its fix, and the
 test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``). Where a covering run does not pass yet, the row says so
-and the miss stands in ``tb/pending`` or ``signoff/pending``.
+and the miss stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,7 @@ and the miss stands in ``tb/pending`` or ``signoff/pending``.
        core side; FIFO depth the next power of two at or above
        ``DESKEW_DEPTH`` + 8.
      - Bench ``test=shift`` (largest skew, shift of ``DESKEW_DEPTH`` under
-       traffic, no overflow, no unscripted CRC error); fails today, since a
-       full-depth shift is not retrained (``tb/pending``)
+       traffic, no overflow, no unscripted CRC error); passes
    * - DR9
      - The cell ceiling of 100,000 is twice the estimate.
      - raised as serious, no change
@@ -114,8 +113,8 @@ and the miss stands in ``tb/pending`` or ``signoff/pending``.
        received markers start a new search; each side sends training until
        both report alignment; training keeps the FIFOs and the shift.
      - Bench ``test=partner`` (passes: far-side shift, far-side tx reset
-       alone, far-side core reset) and ``test=shift`` (fails for a shift of
-       the full ``DESKEW_DEPTH``, ``tb/pending``); model lane-shift test
+       alone, far-side core reset) and ``test=shift`` (passes, including a
+       shift of the full ``DESKEW_DEPTH``); model lane-shift test
    * - R2
      - An rx or tx reset synchronizer in the core asserted
        asynchronously and split link-down logic from the sequence state
