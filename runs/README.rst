@@ -2,10 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow in ``flow/`` at the slow corner, with the
-SDC of mode ``func``. Slack is setup slack on core_clk from the flow's
-own timer with placement parasitics; hold, overflow and DRC come only
-after clock trees and routing, which have not been run. Area is cells,
-taps and macros; utilization is over the L-shaped core (48,476 um2).
+SDC of mode ``func``. Slack is setup slack from the flow's own timer with
+placement parasitics unless the row says otherwise. Area is cells, taps
+and macros; utilization is over the L-shaped core (48,476 um2).
 
 .. list-table::
    :header-rows: 1
@@ -56,11 +55,32 @@ taps and macros; utilization is over the L-shaped core (48,476 um2).
      - not run
      - 25,775 (53.2%)
 
+   * - place-4
+     - 4436141
+     - placement repair (detailed placement failed, DPL-0017)
+     - -133
+     - -3.2
+     - not run
+     - not run
+     - not run
+     -
+   * - run-5
+     - 4151aab (flow 3e931c4, pins before 4d7d7a3, constraints before 2dc869d)
+     - RUN5STAGE
+     - RUN5WNS
+     - RUN5TNS
+     - RUN5HOLD
+     - RUN5OVERFLOW
+     - RUN5DRC
+     - RUN5AREA
+
 Records: ``crc_parity_tree.rst`` (place-0 and place-1),
 ``trial_synthesis.rst`` (cell counts and the deskew depth),
-``trial_place.rst`` (place-2 and place-3).
+``trial_place.rst`` (place-2 and place-3), ``first_pass.rst`` (place-4
+and run-5).
 
 ``layout_placed.png`` is generated: ``scripts/layout_dump.tcl`` dumps
-place-3's detailed placement and ``scripts/layout_picture.py`` draws it
-(lane regions in colour, other cells grey, macros blue with their pin
+run-5's database after the clock tree and its repair (``4_cts.odb``) and
+``scripts/layout_picture.py`` draws it (lane cells in colour, found by
+name once the regions are released, other cells grey, macros blue with their pin
 edge in yellow, the PHY's quarter in light grey).

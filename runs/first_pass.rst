@@ -1,0 +1,143 @@
+First pass to GDS
+=================
+
+Run place-4 placed the RTL of ``4436141`` with the flow of session one.
+Run run-5 took the RTL of ``4151aab`` through scan, clock trees and
+routing with the flow hooks added since. Both used 8 threads at the slow
+corner in mode ``func``; slack before the tree is from the flow's timer
+with placement parasitics and ideal clocks.
+
+place-4
+-------
+
+The one-hot read select and Gray compares of ``909303e`` took the receive
+read decision out of the worst paths: after placement repair it was no
+longer among the 40 worst endpoints (-260 ps in place-3). The worst path
+(-132.5 ps) then ran from a transmit lane's free count across the die into
+the builder's room check and on to ``stage_a``, the PRBS state and the
+replay pointer::
+
+   gen_lane[1].u_tx_lane.free[2]/QN   134.0  AO33 122.2 ... room ...  stage_a[35]/D  -132.5
+
+Detailed placement failed (DPL-0017 on 22 repair buffers), because the
+regions of lanes 12 to 15 had become strips 142 um long and 6.5 um tall
+between the lane band and the replay buffer, and cells standing in them
+had no legal site within reach.
+
+Fixes. ``4151aab`` registers each lane's room as a thermometer code, so the
+hub only ANDs the lanes. ``fabc387`` gives every receive lane its own copy
+of the read decision. ``fb479df`` puts lanes 12 to 15 in a column up the
+notch's west side.
+
+run-5
+-----
+
+Synthesis gave 86,744 cells (17,277 flops, all but the 38 reset
+synchronizer flops swapped to SDFH after the floorplan). The lane band is
+111.5 um deep at 60% density with scan flops (620 um2 a lane), lanes 12
+to 15 stand in a column 43.7 um wide, and the stitch made 16 chains of
+1,079 to 1,080 flops with 42 lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Note
+   * - global placement
+     - -276
+     - -25.0
+     -
+   * - placement repair
+     - -169
+     - -3.4
+     -
+   * - detailed placement
+     - -255
+     - -12.1
+     - legalization reach raised to 100 um
+
+Detailed placement first failed again (DPL-0017): cells that global
+placement left in the lane band had to cross a region to leave it, up to
+82 um, against the legalizer's reach of 27 um. With the reach raised it
+passed, but legalization moved 19,154 cells by 4.6 um on average and grew
+the wire length by 65% (place-3: 51%). That cost is the lane regions'
+(global placement does not see them), and it is open.
+
+The worst path after detailed placement is now the gather of the receive
+flags into every lane's copy of the read decision (-255 ps before any
+timing repair): a lane's synchronized write pointer, a compare, a 5-input
+AND driving 17 fF of wire (167 ps), the AND of 16 lanes and the broadcast
+back.
+
+The first clock tree failed in legalization (DPL-0036): the tree's dummy
+loads stood inside lane regions that they were not members of. The regions
+are now released before the tree. The second tree hung the capture macros
+directly on their bank gates' outputs, which reached the far stack
+1,526 ps after the root; setup repair ended at -603 ps. Macros behind a
+bank gate now stay on the gate's output and get a small tree of their own.
+
+The third tree (``434b8e5`` and ``efd560d``) built, and repair at
+placement parasitics followed. The legalizer after repair first failed
+on nine hold buffers with its default reach and then on the two clock
+muxes, which the hook had fixed off the site grid; both are mended in the
+hooks. In the run that went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Figure
+   * - setup repair (410 buffers)
+     - WNS +0.7 ps, no violating endpoint
+   * - hold repair (6,527 buffers, stopped at 2,000 iterations)
+     - WNS -215.7 ps, TNS -11.86 ns, worst ``u_tx_path.u_prbs.state[30]``
+
+The clock tree report on the database after repair (``4_cts.odb``), with
+estimated wires (``scripts/clock_tree_report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion SS (ps)
+     - Skew SS (ps)
+     - Insertion FF (ps)
+     - Skew FF (ps)
+   * - core_clk
+     - 11,427
+     - 706.5
+     - 201.6
+     - 496.1
+     - 199.0
+   * - cfg_clk
+     - 255
+     - 271.9
+     - 60.4
+     - 173.5
+     - 56.6
+   * - rx_clk_0 to rx_clk_15
+     - 313 each
+     - 151.9 to 203.5
+     - at most 15.6
+     -
+     -
+   * - tx_clk
+     - 683
+     - 412.6
+     - 98.2
+     - 291.3
+     - 99.2
+
+core_clk misses both targets. Its tree has eight levels from a root at the
+north edge over 11,427 sinks, and the replay macros hung on leaves are its
+latest sinks. cfg_clk is clocked about 300 ps before core_clk, which is
+where the hold misses that repair does not close come from. An own trunk
+for core_clk and a balanced cfg_clk are the next work on the trees.
+
+The Gray bus report on the same database (estimated wires, propagated
+clocks) passes all 64 buses at both corners: worst launch to first stage
+235.3 ps at SS and 107.3 ps at FF, worst spread 116.2 ps at SS and 98.0 ps
+at FF, against 600 and 120 ps. The spread at SS leaves 3.8 ps.

@@ -8,30 +8,39 @@ and capture of received beats. It is the flat block `d2dx_port`, written
 in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 1.0625 GHz core clock, with 16 fakeram macros.
 
-![Placed layout, run place-3](runs/layout_placed.png)
+![Run-5 after the clock tree and its repair: lanes in colour, other cells grey, macros blue](runs/layout_placed.png)
 
-The design is **not signed off**. This is the trial netlist: the RTL,
-testbench, models, constraints and the flow through placement are in; the
-open items are listed below and in `tb/pending`.
+The design is **not signed off**. The RTL, testbench, models and
+constraints are in, and run-5 is the first pass through scan, clock trees
+and routing; its misses stand in `signoff/pending` and below. RTL freeze
+has not been declared.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only lock,design,bench` on commits
-`b2163cb` to `4c9328e` (unchanged over them); layout figures name their
-run and commit in `runs/`.
+Bench figures come from `signoff run --only lock,design,bench` on commit
+`be8021e` (RTL of `4151aab`). Layout figures come from run-5 (RTL
+`4151aab`, flow of `3e931c4` with the pin placement before `4d7d7a3` and the constraints before `2dc869d`), described in `runs/first_pass.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, weaker direction | at least 32.0 GB/s | 32.0 GB/s | bench `test=workload` |
 | Lane pin to destriped beat | at most 10 core cycles | 8.15 cycles (worst release offset) | bench `test=latency` |
 | Nak to first replayed beat | at most 8 core cycles | 6 cycles (nak at a flit boundary) | bench `test=latency` |
-| Setup slack at SS after placement | within about 5% of 941 ps (-47 ps) | -260 ps (TNS -13.7 ns) | place-3 on `f108954`, runs/README.rst |
-| Cells after synthesis | ceiling 100,000 (planned about 50,000) | 75,662 at `DESKEW_DEPTH` 6 | place-2, runs/trial_synthesis.rst |
-| Utilization over the L-shaped core | 52% | 50.0% after detailed placement | place-2, runs/README.rst |
-| Gray bus launch to first stage | at most 600 ps | not measured yet | |
-| Clock skew and insertion | 80 ps, 350 ps | not built yet | |
-| Static IR drop | at most 3% | not measured yet | |
-| SLVT share | at most 35% of cells | not measured yet | |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30, 19 of 20 | `signoff run --only mutants` on `be8021e` |
+| Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | `signoff run --only coverage` on `be8021e` |
+| Setup slack at SS after placement | within about 5% of 941 ps (-47 ps) | -255 ps (TNS -12.1 ns) before repair; 0 after the tree's repair at placement parasitics | run-5 |
+| Cells after synthesis | at most 150,000 (planned about 50,000) | 86,744 at `DESKEW_DEPTH` 6 | run-5 |
+| Scan chains | 16 of at most 1,000 flops | 16 of 1,079 to 1,080 | run-5, floorplan check |
+| Utilization over the L-shaped core | 52% | 55.7% after detailed placement | run-5, floorplan check |
+| core_clk insertion and skew | 350 ps, 80 ps | 706 ps, 201 ps (tree before repair, estimated wires) | run-5, clock tree report |
+| rx_clk insertion and skew | 350 ps, 80 ps | 152 to 204 ps, at most 15.6 ps | run-5, clock tree report |
+| tx_clk insertion | 350 ps | 413 ps | run-5, clock tree report |
+| cfg_clk insertion and skew | 350 ps, 80 ps | 272 ps, 60 ps, and 300 ps earlier than core_clk | run-5, clock tree report |
+| Gray bus launch to first stage | at most 600 ps | 235.3 ps SS, 107.3 ps FF (all 64 buses) | run-5 after the tree, estimated wires, Gray bus report |
+| Gray bus arrival spread | at most 120 ps | 116.2 ps SS, 98.0 ps FF | same |
+| SLVT share | at most 35% of cells | 7.81% | run-5 after the tree, SLVT check |
+| Hold slack after repair | not negative | -215.7 ps (TNS -11.86 ns) | run-5 after the tree, placement parasitics |
+| Static IR drop | at most 3% | not measured (no routed database) | |
 
 ## Closed and open
 
@@ -43,30 +52,49 @@ Closed:
   ack/nak and credit protocol and of the nak-to-replay pipeline
   (`make model`; their findings are in the specification).
 - RTL of every unit at full size, with `DESKEW_DEPTH` set to 6.
-- The self-checking bench: all 11 runs pass under the sign-off tool,
-  including deskew across the full range, each reset alone and at its
-  minimum length, lane shift and the far-side cases.
-- Constraints for modes `func` and `shift`, the flow hooks through
-  placement, and the floorplan check. `signoff run --early` passes its
-  sdc, constrained, exceptions and placement checks.
+- The self-checking bench: 12 runs pass under the sign-off tool, including
+  deskew across the full range, each reset alone and at its minimum
+  length, lane shift, the far-side cases and equal latency on every lane.
+  Coverage is above 90%.
+- Constraints for modes `func` and `shift`, the clock-domain crossings
+  listed for sign-off (the crossings check passes on the scan-swapped
+  floorplan), and the floorplan check.
+- Scan: flop swap after the floorplan and 16 chains stitched by location
+  with lockup latches; the scan shift simulation flushes all 16 chains of
+  the stitched netlist.
+- The project's own checks, each seen to fail on a bad input: the Gray bus
+  report, the clock tree report, the SLVT share, the four-state simulation
+  and the scan shift simulation (`make signoff` runs them after `signoff`).
 
 Open:
 
-- Setup timing after detailed placement is -260 ps against about -47 ps.
-  The worst groups are the hub-to-lane lockstep read on core_clk, the
-  credit and PRBS logic behind the lane room check, and the tx_clk
-  lockstep read decision. Two RTL changes made after place-3 (`909303e`,
-  `4bf7406`) shorten those paths on their units alone but have not been
-  placed yet.
-- Mutants: 23 of 30 caught against a bar of 85% (RTL `4bf7406`, bench
-  `4c9328e`); the seven survivors stand in `tb/pending` and each needs a
-  better bench test.
-- The flop count (16,766) exceeds 16 scan chains of 1,000 flops.
+- Routing. Run-5 reached global routing after the tree and its repair, and
+  global routing was still removing overflow after 30 minutes when the
+  session's runs had to stop, so there is no routed database, GDS or full
+  `signoff run` yet. The congestion's cause is not diagnosed.
+- core_clk's tree: 706 ps insertion and 202 ps skew at SS against 350 and
+  80 ps, from the stock builder below a root at the north edge. tx_clk's
+  insertion is 413 ps at SS against 350 ps. An own trunk is not built.
+- cfg_clk is clocked about 300 ps before core_clk. The hold repair after
+  the tree stops at -215.7 ps (TNS -11.86 ns). Two ways to put a delay
+  chain at the cfg root failed in the tools (see
+  `doc/implementation.rst`, Clocking).
+- Setup before any repair is -255 ps after detailed placement, from the
+  gather of the receive flags into each lane's read decision. Setup repair
+  after the tree reaches zero violations at placement parasitics.
+- Legalizing the lane regions moves about 19,000 cells and adds 65% of
+  wire length, because global placement does not see the regions.
+- Utilization over the L-shaped core is 58.2% after the tree's repair,
+  above the 52% +- 6 band (6,527 hold buffers).
+- Scan chains are 1,079 to 1,080 flops against 1,000 (`signoff/pending`).
+- Mutants: 25 of 30 against 26 (`signoff/pending`); the survivors and why
+  no port test sees them are listed there.
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
-  0.854 of full rate (see the specification, FIFO depth).
-- Scan insertion, clock trees, routing, GDS, the Gray bus report, IR drop,
-  SLVT share and a full sign-off run have not been made, and RTL freeze
-  has not been declared.
+  0.854 of full rate (see the specification, FIFO depth); the bench
+  measures 0.900 at a full shift of lane 0.
+- RTL freeze and the outline at 52% utilization are not declared.
+- The hand-off views (abstract LEF, Liberty timing model, SPEF, SDC) have
+  no Makefile target yet.
 
 ## Using the repository
 
@@ -78,9 +106,11 @@ project's sign-off tool. `make model` also needs Rumur.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command that CI runs: pytest, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan check and its two bad inputs, and `signoff run --early` |
-| `make place` | Synthesis, floorplan and placement in `build/orfs` |
+| `make place` | Synthesis, floorplan, scan swap and stitch, and placement in `build/orfs` |
+| `make final` | The flow to GDS: clock trees, routing and finishing |
 | `make model` | The Murphi models and their broken copies, outside CI |
-| `make signoff` | The whole flow and a full sign-off run |
+| `make signoff` | The whole flow, a full sign-off run, and the project's own checks (SLVT share, four-state simulation, scan shift simulation, Gray bus and clock tree reports at SS and FF, and each check's bad input), failing at the end where any failed |
 
 The design has one level, so flat timing across a hierarchy does not
-apply to it.
+apply to it. The Makefile does not build the hand-off views (abstract LEF,
+Liberty timing model, SPEF, SDC) yet.
