@@ -20,6 +20,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan ports in functional operation
+# The tester holds them static outside shift mode. The specification gives
+# them no functional budget, so func.sdc times them with half a period each
+# way to keep their paths bounded.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.5]
+
 # fakeram timing views with their power groups removed, made by scripts/make_fakeram_libs.tcl
 [[macro]]
 name = "fakeram_256x128"
