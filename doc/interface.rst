@@ -112,7 +112,9 @@ The AXI4-Lite signals are ``awaddr[15:0]``, ``awvalid``, ``awready``,
 ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``, ``bresp[1:0]``,
 ``bvalid``, ``bready``, ``araddr[15:0]``, ``arvalid``, ``arready``,
 ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid`` and ``rready``, each with the
-prefix ``s_axi_``. There are no protection signals.
+prefix ``s_axi_``. There are no protection signals. Every register and
+window word is 32 bits wide and word-aligned, so ``awaddr[1:0]`` and
+``araddr[1:0]`` are ignored.
 
 Lane word timing. ``rx_data`` and ``rx_valid`` of lane k are sampled on the
 rising edge of ``rx_clk[k]``. ``tx_data`` and ``tx_valid`` change on the

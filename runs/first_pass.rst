@@ -141,3 +141,33 @@ The Gray bus report on the same database (estimated wires, propagated
 clocks) passes all 64 buses at both corners: worst launch to first stage
 235.3 ps at SS and 107.3 ps at FF, worst spread 116.2 ps at SS and 98.0 ps
 at FF, against 600 and 120 ps. The spread at SS leaves 3.8 ps.
+
+Global routing did not converge. The flow's global route (M2 to M7, the
+platform's 0.25 layer adjustment) was still in its extra iterations after
+30 minutes and was stopped. A separate global route of the tree database
+with two extra iterations and congestion allowed gave::
+
+   Layer   Resource    Demand   Usage   Overflow
+   M2        946785    367462   38.8%       2119
+   M3       1291433    683188   52.9%       2026
+   M4        991848    417571   42.1%       5569
+   M5       1094934    461358   42.1%       1810
+   M6        825072    351162   42.6%       7754
+   M7        883365    236608   26.8%       1343
+   Total    6033437   2517349   41.7%      20621
+
+The average use is 42%, so the overflow is local. Summed by area, 11,763
+of the 20,544 overflowing tracks lie in the north-west above the lane band,
+in and around the channels of the replay buffer pairs (x 40 to 120 um,
+y 114 to 210 um), and 8,638 in the middle of the lane band (lanes 3 to 11),
+which the hub's lane words cross on their way north. The notch-side column
+has 143. The router also dropped the non-default rules of the rx_clk and
+core_clk trees to relieve the lanes (GRT-0273).
+
+Not run on run-5: detailed routing, fill, GDS, extraction, IR drop, DRC,
+LVS, power and the full ``signoff run`` in either mode. Run on the tree
+database: the SLVT check (7.81%, pass), the four-state simulation (pass,
+44 s), the scan shift simulation (16 chains, 17,277 flops, pass, 181 s),
+and the floorplan check (utilization 58.2%, above the band; pins fail
+because run-5 predates ``4d7d7a3``; regions are released by design at
+that stage).

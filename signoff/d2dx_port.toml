@@ -115,3 +115,9 @@ reason = "transmit reset seen in core_clk through a plain two-stage synchronizer
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch at each change of clock domain along a scan chain holds the data half a cycle, so shifting across domains with different tree delays keeps its hold margin"
+
+# AXI byte address bits
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register and window word is 32 bits wide and word-aligned, so the two byte address bits select nothing"

@@ -68,10 +68,13 @@ Closed:
 
 Open:
 
-- Routing. Run-5 reached global routing after the tree and its repair, and
-  global routing was still removing overflow after 30 minutes when the
-  session's runs had to stop, so there is no routed database, GDS or full
-  `signoff run` yet. The congestion's cause is not diagnosed.
+- Routing. Run-5 reached global routing after the tree and its repair,
+  and global routing did not converge: 20,621 overflowing tracks at 42%
+  average use, most of them around the replay buffer's channels and in the
+  middle of the lane band (`runs/first_pass.rst`). There is no routed
+  database, GDS or full `signoff run` in either mode yet, so IR drop, DRC,
+  LVS, power, extracted timing and the per-bus report from extracted
+  timing are not measured.
 - core_clk's tree: 706 ps insertion and 202 ps skew at SS against 350 and
   80 ps, from the stock builder below a root at the north edge. tx_clk's
   insertion is 413 ps at SS against 350 ps. An own trunk is not built.
