@@ -168,6 +168,13 @@ Not run on run-5: detailed routing, fill, GDS, extraction, IR drop, DRC,
 LVS, power and the full ``signoff run`` in either mode. Run on the tree
 database: the SLVT check (7.81%, pass), the four-state simulation (pass,
 44 s), the scan shift simulation (16 chains, 17,277 flops, pass, 181 s),
-and the floorplan check (utilization 58.2%, above the band; pins fail
+the floorplan check (utilization 58.2%, above the band; pins fail
 because run-5 predates ``4d7d7a3``; regions are released by design at
-that stage).
+that stage), and ``signoff run --only size,structure,crossings`` with the
+tree database standing in for the final one: size passes (86,728
+synthesized cells), crossings passes 12 of 12 items with the chains and
+lockup latches in, and structure failed only on the four AXI byte address
+bits, which are unread by design and now listed. ``signoff run --early``
+on the tree database passes lock, placement, constrained (19 items) and
+exceptions, and failed sdc only on the scan ports' functional budget,
+which the configuration now gives.
