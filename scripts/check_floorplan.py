@@ -30,6 +30,9 @@ class Report:
         if not passed:
             self.failed.append(name)
 
+    def skip(self, name, detail):
+        print("N/A  %s: %s" % (name, detail), flush=True)
+
 
 def read_pending(path):
     pending = {}
@@ -40,9 +43,6 @@ def read_pending(path):
                 if fields and not fields[0].startswith("#") and ":" not in fields[0]:
                     pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
     return pending
-
-    def skip(self, name, detail):
-        print("N/A  %s: %s" % (name, detail), flush=True)
 
 
 def read_settings(path):
