@@ -175,6 +175,7 @@ tree database standing in for the final one: size passes (86,728
 synthesized cells), crossings passes 12 of 12 items with the chains and
 lockup latches in, and structure failed only on the four AXI byte address
 bits, which are unread by design and now listed. ``signoff run --early``
-on the tree database passes lock, placement, constrained (19 items) and
-exceptions, and failed sdc only on the scan ports' functional budget,
-which the configuration now gives.
+on the tree database first failed sdc only on the scan ports' functional
+budget; with the configuration of ``739f689`` it passes all five of its
+checks: lock, placement, constrained (19 items), exceptions (3) and sdc
+(41).
