@@ -28,19 +28,20 @@ Bench figures come from `signoff run --only lock,design,bench` on commit
 | Nak to first replayed beat | at most 8 core cycles | 6 cycles (nak at a flit boundary) | bench `test=latency` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30, 19 of 20 | `signoff run --only mutants` on `be8021e` |
 | Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | `signoff run --only coverage` on `be8021e` |
-| Setup slack at SS after placement | within about 5% of 941 ps (-47 ps) | -255 ps (TNS -12.1 ns) before repair; 0 after the tree's repair at placement parasitics | run-5 |
+| Setup slack at SS after placement | within about 5% of 941 ps (-47 ps) | -255 ps (TNS -12.1 ns) before any repair; +0.7 ps, no violating endpoint, after the tree's setup repair at placement parasitics | run-5 |
 | Cells after synthesis | at most 150,000 (planned about 50,000) | 86,744 at `DESKEW_DEPTH` 6 | run-5 |
 | Scan chains | 16 of at most 1,000 flops | 16 of 1,079 to 1,080 | run-5, floorplan check |
 | Utilization over the L-shaped core | 52% | 55.7% after detailed placement | run-5, floorplan check |
-| core_clk insertion and skew | 350 ps, 80 ps | 706 ps, 201 ps (tree before repair, estimated wires) | run-5, clock tree report |
-| rx_clk insertion and skew | 350 ps, 80 ps | 152 to 204 ps, at most 15.6 ps | run-5, clock tree report |
-| tx_clk insertion | 350 ps | 413 ps | run-5, clock tree report |
-| cfg_clk insertion and skew | 350 ps, 80 ps | 272 ps, 60 ps, and 300 ps earlier than core_clk | run-5, clock tree report |
+| core_clk insertion and skew | 350 ps, 80 ps | 706 ps, 202 ps at SS; 496 ps, 199 ps at FF (estimated wires) | run-5 after the tree, clock tree report |
+| rx_clk insertion and skew | 350 ps, 80 ps | 152 to 204 ps, at most 15.6 ps at SS | run-5 after the tree, clock tree report |
+| tx_clk insertion | 350 ps | 413 ps at SS, 291 ps at FF | run-5 after the tree, clock tree report |
+| cfg_clk insertion and skew | 350 ps, 80 ps | 272 ps, 60 ps at SS, and about 300 ps earlier than core_clk | run-5 after the tree, clock tree report |
 | Gray bus launch to first stage | at most 600 ps | 235.3 ps SS, 107.3 ps FF (all 64 buses) | run-5 after the tree, estimated wires, Gray bus report |
 | Gray bus arrival spread | at most 120 ps | 116.2 ps SS, 98.0 ps FF | same |
 | SLVT share | at most 35% of cells | 7.81% | run-5 after the tree, SLVT check |
 | Hold slack after repair | not negative | -215.7 ps (TNS -11.86 ns) | run-5 after the tree, placement parasitics |
 | Static IR drop | at most 3% | not measured (no routed database) | |
+| Early sign-off (lock, placement, sdc, constrained, exceptions) | pass | 5 of 5 pass | `signoff run --early` on run-5's tree database, configuration of `739f689` |
 
 ## Closed and open
 
@@ -57,8 +58,9 @@ Closed:
   length, lane shift, the far-side cases and equal latency on every lane.
   Coverage is above 90%.
 - Constraints for modes `func` and `shift`, the clock-domain crossings
-  listed for sign-off (the crossings check passes on the scan-swapped
-  floorplan), and the floorplan check.
+  listed for sign-off (the crossings check passes 12 of 12 items on run-5's
+  tree database, chains and lockup latches included), and the floorplan
+  check.
 - Scan: flop swap after the floorplan and 16 chains stitched by location
   with lockup latches; the scan shift simulation flushes all 16 chains of
   the stitched netlist.
