@@ -179,3 +179,12 @@ on the tree database first failed sdc only on the scan ports' functional
 budget; with the configuration of ``739f689`` it passes all five of its
 checks: lock, placement, constrained (19 items), exceptions (3) and sdc
 (41).
+
+The same global route of run-5's placement before the tree gave 6,493
+overflowing tracks at 35% use (3,684 in the lane band, 2,477 in the
+north-west), against 20,621 after the tree and its repair. The tree's
+repair added 6,527 hold buffers, and the north-west, where the cfg_clk
+registers, the script memories and the replay buffer's inputs are, went
+from 2,477 to 11,763. The hold misses behind those buffers come from the
+clock imbalances above (cfg_clk early, replay macros late), so balancing
+the trees is also the first step against the congestion.
