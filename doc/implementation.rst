@@ -206,9 +206,11 @@ following:
 The trees themselves are built by the stock tree builder below each root.
 An own trunk for core_clk and tx_clk is not built yet. cfg_clk is not
 balanced with core_clk yet. Its tree has 255 sinks against core_clk's
-11,411, so the cfg registers are clocked about 150 ps before the core
-registers that they exchange data with, which leaves hold misses that
-repair does not close. A delay chain at the cfg root was tried. Put in
+11,411, so the cfg registers are clocked about 300 ps before the core
+registers that they exchange data with at SS (run-5), which leaves hold
+misses that repair does not close. The replay macros, hung on leaves of
+the register tree, are core_clk's latest sinks (706 ps at SS), so their
+inputs need hold buffers too. A delay chain at the cfg root was tried. Put in
 before the tree, it made the tree builder skip the net (CTS-0105), and
 inserted by the resizer after the tree it stopped on the estimated
 parasitics (EST-0104).
