@@ -188,3 +188,35 @@ registers, the script memories and the replay buffer's inputs are, went
 from 2,477 to 11,763. The hold misses behind those buffers come from the
 clock imbalances above (cfg_clk early, replay macros late), so balancing
 the trees is also the first step against the congestion.
+
+One trial followed: run-6p placed run-5's synthesis with the replay
+buffer's channels widened from 10.93 to 16.2 um (``MACRO_CHANNEL=16.2``
+on make's command line, flow of ``68e4fcb``), and the same global route
+of its placement gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Overflow
+     - North-west
+     - Lane band
+     - Notch column
+     - Use
+   * - run-5, channel 10.93 um
+     - 6,493
+     - 2,477
+     - 3,684
+     - 321
+     - 35.0%
+   * - run-6p, channel 16.2 um
+     - 6,339
+     - 1,856
+     - 3,497
+     - 939
+     - 34.3%
+
+The wider channels take a quarter off the north-west, but the total hardly
+moves and the notch column gets worse, so the setting stays at 10.8 um.
+The overflow that stops routing comes with the tree's hold buffers, which
+the clock balance has to remove first.
