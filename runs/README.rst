@@ -66,13 +66,24 @@ and macros; utilization is over the L-shaped core (48,476 um2).
      -
    * - run-5
      - 4151aab (flow 3e931c4, pins before 4d7d7a3, constraints before 2dc869d)
-     - RUN5STAGE
-     - RUN5WNS
-     - RUN5TNS
-     - RUN5HOLD
-     - RUN5OVERFLOW
-     - RUN5DRC
-     - RUN5AREA
+     - global route (not converged, stopped); a trial global route gave
+       20,621 overflow after the tree
+     - +0.7 after the tree's repair (placement parasitics); -255 after
+       detailed placement
+     - 0; -12.1
+     - -215.7 (TNS -11.86 ns)
+     - 20,621 (6,493 before the tree)
+     - not run
+     - 28,219 (58.2%) after the tree's repair
+   * - run-6p
+     - 4151aab (flow 68e4fcb, MACRO_CHANNEL 16.2)
+     - detailed placement, then a trial global route
+     - not read
+     - not read
+     - not run
+     - 6,339 (before the tree)
+     - not run
+     -
 
 Records: ``crc_parity_tree.rst`` (place-0 and place-1),
 ``trial_synthesis.rst`` (cell counts and the deskew depth),
