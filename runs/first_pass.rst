@@ -143,8 +143,8 @@ clocks) passes all 64 buses at both corners: worst launch to first stage
 at FF, against 600 and 120 ps. The spread at SS leaves 3.8 ps.
 
 Global routing did not converge. The flow's global route (M2 to M7, the
-platform's 0.25 layer adjustment) was still in its extra iterations after
-30 minutes and was stopped. A separate global route of the tree database
+platform's 0.25 layer adjustment) had reached the 19th of its 30 extra
+iterations against overflow after 70 minutes, and was stopped. A separate global route of the tree database
 with two extra iterations and congestion allowed gave::
 
    Layer   Resource    Demand   Usage   Overflow
