@@ -78,11 +78,12 @@ directly on their bank gates' outputs, which reached the far stack
 1,526 ps after the root; setup repair ended at -603 ps. Macros behind a
 bank gate now stay on the gate's output and get a small tree of their own.
 
-The third tree (``434b8e5`` and ``efd560d``) built, and repair at
-placement parasitics followed. The legalizer after repair first failed
-on nine hold buffers with its default reach and then on the two clock
-muxes, which the hook had fixed off the site grid; both are mended in the
-hooks. In the run that went on:
+The third tree built, and repair at placement parasitics followed. The
+legalizer after repair then failed on nine hold buffers with its default
+reach, and in the next attempt on the two clock muxes, which the hook had
+fixed off the site grid. A delay chain at the cfg_clk root was tried in
+between and failed in the tools (see the implementation notes, Clocking).
+With the hooks of ``3e931c4`` the run went on:
 
 .. list-table::
    :header-rows: 1
