@@ -82,8 +82,8 @@ Open:
   insertion is 413 ps at SS against 350 ps. An own trunk is not built.
 - cfg_clk is clocked about 300 ps before core_clk. The hold repair after
   the tree stops at -215.7 ps (TNS -11.86 ns). Two ways to put a delay
-  chain at the cfg root failed in the tools (see
-  `doc/implementation.rst`, Clocking).
+  chain at the cfg root failed in the tools (see the implementation
+  notes, section Clocking).
 - Setup before any repair is -255 ps after detailed placement, from the
   gather of the receive flags into each lane's read decision. Setup repair
   after the tree reaches zero violations at placement parasitics.
