@@ -9,18 +9,21 @@ FLOW_WORK := $(BUILD)/orfs
 RESULTS := $(FLOW_WORK)/results/asap7/d2dx_port/base
 SIGNOFF_CONFIG := signoff/d2dx_port.toml
 
-# ORFS, with the project's settings and pinned threads: 8 through
-# placement, 12 from the clock tree on
+# ORFS, with the project's settings and pinned threads: 8 for every
+# stage
 ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FAKERAM_LIB_DIR=$(BUILD)/fakeram DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 ORFS = $(MAKE) $(ORFS_ARGS) NUM_CORES=8
-ORFS_LATE = $(MAKE) $(ORFS_ARGS) NUM_CORES=12
+ORFS_LATE = $(MAKE) $(ORFS_ARGS) NUM_CORES=8
 
 .PHONY: all model fakeram-libs synth floorplan global-place place cts route final check-floorplan \
 	signoff-function signoff-early signoff pytest ci clean check-slvt check-fourstate scan-sim scan-sim-case reports check-reports \
 	gray-bus-slow gray-bus-fast clock-tree-slow clock-tree-fast
 
 all: final
+
+# hand-off views: make handoff after make final
+include flow/handoff.mk
 
 # protocol models, outside CI
 model:

@@ -187,33 +187,47 @@ Clocking
      - Trunk along both arms of the lane band; 350 ps insertion
 
 A clock mux at each of the 19 roots selects scan_clk in shift mode. The
-tree hooks (``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``) do the
-following:
+tree hooks (``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``) build the
+trees as follows.
 
-* The core_clk and cfg_clk muxes are placed side by side just south of
-  their north pins, and the tx_clk mux in the square at the notch's foot.
-  Each rx_clk mux stands in its lane's region.
+* Each mux stands just inside its pin and drives one buffer beside it. The
+  stock tree builder moves a cell that drives a tree to the middle of its
+  loads, which in run-5 put the core_clk mux 120 um south of its pin behind
+  an unbuffered wire (200 ps before the first tree buffer at SS).
+* core_clk has its own trunk. From the north pin a repeater leads to the
+  middle of the sinks, and from there the sinks are halved at their median
+  five times, each group across its longer side, with a BUFx12f at the
+  centre of every half. The 32 taps at the bottom each hold
+  about 357 sinks, so the stock tree builder gives every tap a tree of the
+  same depth. It is run on the tap nets only (``-clk_nets``).
+* cfg_clk is delayed by a chain of twelve BUFx4f beside its mux, then split
+  into two taps. Its 255 sinks alone would be clocked about 100 ps before
+  core_clk's, and the chain makes up that difference (cts-b).
+* tx_clk has a trunk from the notch's foot with four taps, two levels of
+  the same halving, which follows both arms of the lane band.
+* rx_clk[k] gets one stock tree below its lane's mux.
+* Every macro clock pin has a buffer of its own beside the pin, because a
+  pin loads 25 fF and one tree buffer on a stack of three capture macros
+  delivered their clock 190 ps late (cts-a). The replay macros' buffers
+  join their nearest core_clk tap after the tree is built, so those macros
+  are clocked slightly ahead of the registers around them. A capture or
+  script bank's buffers hang on one driver beside the bank's clock gate,
+  and the gate itself joins its tap after the tree is built.
 * Tree wires are estimated with M5's resistance, and clock nets route on
   M4 to M7.
-* The four replay buffer macros on core_clk are held out of the tree and
-  then joined to the register tree's nearest leaf, so that they are clocked
-  with the registers around them. A capture or script bank's macros stay
-  on their bank gate's output, which gets a small tree of its own.
 * After the tree, the constraints are read again, so that port budgets
   follow the mean clock arrival. Setup is then repaired, then hold (at most
   2,000 iterations, with a 15 ps margin), at placement parasitics.
 
-The trees themselves are built by the stock tree builder below each root.
-An own trunk for core_clk and tx_clk is not built yet. cfg_clk is not
-balanced with core_clk yet. Its tree has 255 sinks against core_clk's
-11,411, so the cfg registers are clocked about 300 ps before the core
-registers that they exchange data with at SS (run-5), which leaves hold
-misses that repair does not close. The replay macros, hung on leaves of
-the register tree, are core_clk's latest sinks (706 ps at SS), so their
-inputs need hold buffers too. A delay chain at the cfg root was tried. Put in
-before the tree, it made the tree builder skip the net (CTS-0105), and
-inserted by the resizer after the tree it stopped on the estimated
-parasitics (EST-0104).
+On run-5's placement, before repair, at SS with the platform's clock wire
+estimate, the trunk took core_clk's registers from 505 to 706 ps of latency
+(stock tree) to 466 to 575 ps, with nine in ten between 460 and 520 ps.
+cfg_clk's registers moved from 212 to 272 ps to 462 to 527 ps, against
+core_clk's mean of about 490 ps. tx_clk reached 302 to 354 ps. At FF the
+hold misses before repair fell from 3,072 endpoints (TNS -189 ns) to 1,076
+(TNS -36 ns). The worst of those are the scan inputs, which reach their
+first flop with no delay while the flop's clock is 400 ps late, and take a
+chain of hold buffers each.
 
 Timing margins
 --------------
@@ -238,6 +252,8 @@ adder map. ``DFFHQx4`` is left out so that every flop has a scan twin
 later. Every OpenROAD stage loads the slow and fast corners with the
 macros' views in both. Signals route on M2 to M7. The stock metrics
 reports are skipped, because with scan_en free they time every path from
-each input without end. The thread count is pinned at 8 for synthesis and
-placement and at 12 from the clock tree on (run-5). Timing repair at
-global route is skipped in this first pass.
+each input without end. The thread count is pinned at 8 for every stage.
+Timing repair at global route is skipped in this first pass. Global
+routing goes on with any overflow that it cannot remove, and detailed
+routing stops after 30 iterations, so that the first pass reaches GDS and
+sign-off with every miss counted.

@@ -2,73 +2,34 @@
 
 set block [ord::get_db_block]
 
-# List the nets of a tree that drive registers, from its root net down
-proc tree_leaf_nets {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set drives_sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match {BUF*} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      } else {
-        set drives_sinks 1
-      }
-    }
-    if {$drives_sinks} {
-      lappend leaves $net
-    }
+# Join each replay macro clock buffer to its nearest core_clk tap
+# A tap is one tree depth ahead of the registers, so the replay macros
+# capture early, which leaves hold on their inputs to clock-to-output alone.
+foreach entry $::held_pins {
+  lassign $entry inst_name tap
+  set net [$block findNet $tap]
+  if {$net eq "NULL"} {
+    error "cts: tap net $tap of $inst_name is gone"
   }
-  return $leaves
+  [[$block findInst $inst_name] findITerm A] connect $net
+  puts [format "cts: %-36s clock on %s" $inst_name $tap]
 }
 
-# Find the driver's location of a net
-proc net_driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
+# Move each bank clock gate up to its tap
+# The gate and the small tree below it take about as long as a tap's own
+# tree, so its macros then sit near the registers' clock arrival.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
-  return {}
-}
-
-# Join each held SRAM clock pin to its tree's nearest leaf
-# The macro goes on the leaf net whose buffer is nearest to its clock pin,
-# so it is clocked with the registers around it.
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name net_name
-  set iterm [[$block findInst $inst_name] findITerm clk]
-  set root [$block findNet $net_name]
-  if {$root eq "NULL"} {
-    error "cts: clock net $net_name of $inst_name is gone"
+  set name [$inst getName]
+  if {![dict exists $::tap_of $name]} {
+    error "cts: clock gate $name has no tap"
   }
-  lassign [[$iterm getInst] getLocation] pin_x pin_y
-  set best $root
-  set best_distance inf
-  foreach leaf [tree_leaf_nets $root] {
-    set location [net_driver_location $leaf]
-    if {![llength $location]} {
-      continue
-    }
-    lassign $location x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "cts: %-36s clock on %s" $inst_name [$best getName]]
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect [$block findNet [dict get $::tap_of $name]]
+  puts [format "cts: %-36s clock on %s" $name [dict get $::tap_of $name]]
 }
 
 # Keep the tree before repair

@@ -1,0 +1,68 @@
+Clock trunks (cts-a, cts-b, run-7)
+==================================
+
+Run-5's stock trees left core_clk at 505 to 706 ps of latency at SS and
+cfg_clk about 300 ps ahead of it, and the hold repair that followed added
+about 10,800 buffers, which took global routing from 6,493 to 20,621
+overflowing tracks. The clock paths of run-5's tree database showed three
+causes:
+
+* The tree builder had moved the core_clk mux from its north pin to the
+  middle of its loads, 120 um south. The pin then drove that wire
+  unbuffered: 82 ps to the mux input with a 188 ps slew, and 120 ps through
+  the mux, before the first tree buffer.
+* The stock H-tree spans the bounding box of the sinks, which are not
+  spread evenly over the L-shaped core. Branch points far from their
+  leaves gave leaf wires of 85 to 134 ps (slews of 257 to 449 ps), and
+  about 1,600 registers around the replay macros and the hub formed a
+  second group 130 ps later than the rest.
+* cfg_clk's 255 sinks got a three-level tree against core_clk's eight.
+
+Trunks
+------
+
+``flow/cts_pre.tcl`` now builds the top of each tree itself and leaves the
+stock builder only the trees below its taps (``-clk_nets``). The core_clk
+trunk halves the sinks at their median five times, with a buffer at the
+centre of every half, so that each of the 32 taps has about 357 sinks.
+The structure is described in the implementation notes, section Clocking.
+
+Two trials ran ``flow/cts_pre.tcl`` on run-5's placement (3_place.odb of
+run-5) with the tree builder only, no repair. Latencies are at SS with the
+platform's clock wire estimate, from the port, by the clock tree report's
+method.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run-5 (stock)
+     - cts-a (16 taps)
+     - cts-b (32 taps, pin buffers)
+   * - core_clk registers, earliest to latest (ps)
+     - 505 to 702
+     - 452 to 568
+     - 466 to 575
+   * - core_clk macros (ps)
+     - 548 to 707
+     - 466 to 717
+     - 459 to 635
+   * - cfg_clk registers (ps)
+     - 212 to 272
+     - 363 to 428 (6 delay stages)
+     - 462 to 527 (12 delay stages)
+   * - tx_clk registers (ps)
+     - 314 to 413
+     - 302 to 353
+     - 302 to 354
+   * - Hold endpoints failing at FF before repair
+     - 3,072 (TNS -189 ns)
+     -
+     - 1,076 (TNS -36 ns)
+
+In cts-a one tree buffer drove three capture macros of a stack (95 fF),
+whose clock then arrived 190 ps after it with a 426 ps slew, so cts-b gave
+every macro clock pin its own buffer. In cts-b nine registers in ten lie
+between 460 and 520 ps. The latest 770 (up to 575 ps) are the replay write
+data, the receive checker's beat register and the script read data, in
+taps that cover the channels between the replay macros.
