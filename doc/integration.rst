@@ -76,3 +76,73 @@ After the resets, write ``CREDIT_POOL``, ``PRBS_SEED`` and
 script window while the engine is stopped, then set
 ``CONTROL.SCRIPT_ENABLE``. Read capture through its window after
 ``CAPTURE_STATUS`` shows done.
+
+Hand-off views
+--------------
+
+The views that you integrate are built from the block's final routed
+database by ``make handoff``, which writes them to ``build/handoff/``.
+Each corner is built in an OpenROAD session of its own. The target fails
+when the final database is missing or not routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - How it is made
+   * - ``d2dx_port.gds``
+     - Layout
+     - The flow's final GDS, copied
+   * - ``d2dx_port.lef``
+     - Abstract with outline, pins and obstructions
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``d2dx_port_SS.lib``
+     - Timing model at SS (0.63 V, 100 C)
+     - ``write_timing_model`` with the extracted SS parasitics
+   * - ``d2dx_port_FF.lib``
+     - Timing model at FF (0.77 V, 0 C)
+     - ``write_timing_model`` with the extracted FF parasitics
+   * - ``d2dx_port.v``
+     - Netlist without physical-only cells
+     - The flow's final netlist, copied
+   * - ``d2dx_port_SS.spef``, ``d2dx_port_FF.spef``
+     - Parasitics of every net
+     - ``extract_parasitics`` with the ASAP7 platform's RCX rules
+   * - ``d2dx_port_func.sdc``
+     - Functional mode constraints
+     - The block's functional constraints, with the crossing
+       constraints written in place of the file that they come from
+   * - ``d2dx_port_shift.sdc``
+     - Scan shift constraints
+     - The block's shift constraints, copied
+   * - ``d2dx_port_func_model.sdc``
+     - Constraints that the timing models were written from
+     - ``d2dx_port_func.sdc`` without ``set_driving_cell``
+
+The timing models describe the functional mode, with ``scan_mode`` and
+``scan_en`` held low. The clocks are propagated, so every arc includes
+the block's own clock insertion delay, and your tree must allow for it.
+The models carry no on-chip variation. ``write_timing_model`` leaves the
+SDC's derates out, so apply your own derates to the model's arcs.
+
+The models are written without an input driving cell, because
+``write_timing_model`` would count the driver's delay into every arc and
+hold at the top would then look better than in flat timing. Give the
+drivers in your own SDC. The two models are never written in one
+session, since with both corners loaded the FF model takes the SS
+clock-to-output and hides hold misses at the top.
+
+ASAP7 has one set of extraction rules, so the SS and FF SPEF files carry
+the same resistance and capacitance. The SDC files source the sign-off
+tool's ``sdc.tcl``, which places each port budget against the mean clock
+arrival at the registers. Read them only on the block's netlist and SPEF,
+for example in a flat timing run.
+
+The LEF's size is the bounding box, 319.68 um by 211.68 um. The notch
+(from x = 159.84 um and y = 105.84 um to the south-east corner) holds
+routing obstructions in the block itself, and the abstract obstructs the
+whole bounding box, notch included, on every layer from M1 to M9. The
+PHY's macro in the notch overlaps the block's rectangle, and your
+placement checks must allow that overlap. The supply pins ``VDD`` and
+``VSS`` are on M9.
