@@ -32,6 +32,28 @@ foreach inst [$block getInsts] {
   puts [format "cts: %-36s clock on %s" $name [dict get $::tap_of $name]]
 }
 
+# Remove tree buffers left without loads
+# The tree builder gives a tap's clock gates a small tree of their own, as
+# it does macros, and the gates' move to the tap leaves it empty (four
+# buffers in run-7).
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    puts "cts: [$inst getName] removed, no loads"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+
 # Keep the tree before repair
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 

@@ -66,3 +66,33 @@ every macro clock pin its own buffer. In cts-b nine registers in ten lie
 between 460 and 520 ps. The latest 770 (up to 575 ps) are the replay write
 data, the receive checker's beat register and the script read data, in
 taps that cover the channels between the replay macros.
+
+Two more trials on the same placement tried to bring the capture macros,
+which hang on their bank clock gates, closer to the registers. Sizing the
+gates from ICGx1 to ICGx4 and dropping the driver beside each gate (cts-c)
+gave 534 to 634 ps against 540 to 635 ps. Moving each gate to the middle
+of its bank's macros as well (cts-d) gave 583 to 655 ps, because the wire
+from the tap to the gate then became the long one. Neither was kept.
+
+Run-7
+-----
+
+Run-7 is the flow of ``cfad1ae`` from synthesis on, 8 threads a stage.
+The tree builder ran on 54 nets in 81 s. After the tree, at the flow's
+corners with its M5 clock wire estimate, setup before repair was -346 ps
+(449 endpoints, the worst the receive read decision of lane 1), and
+repair reached +0.5 ps with 247 buffers and 96 resized cells. Hold repair
+found 5,064 endpoints (worst -139 ps, TNS -2.5 ns) and inserted 5,039
+buffers, against about 10,800 in run-5. It stopped at -106 ps (TNS
+-0.46 ns) on a scan input path (RSZ-0064), which only the flow's SDC
+times, because it leaves scan_en free. Utilization over the L-shaped core
+is 55.7% after placement and 57.3% after the tree's repair.
+
+The clock tree report on run-7's tree database (SS, platform wire
+estimate) reads core_clk 447 to 636 ps, the latest sinks being capture
+macros, cfg_clk 464 to 537 ps, tx_clk 304 to 340 ps, and rx_clk 145 to
+206 ps with at most 14.6 ps of skew in a lane.
+
+Global routing with two iterations, run alone on run-7's databases, found
+5,117 overflowing tracks after placement and 4,373 after the tree and
+before repair, so the tree itself adds no congestion.

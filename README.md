@@ -11,15 +11,17 @@ in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 ![Run-5 after the clock tree and its repair: lanes in colour, other cells grey, macros blue](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL, testbench, models and
-constraints are in, and run-5 is the first pass through scan, clock trees
-and routing; its misses stand in `signoff/pending` and below. RTL freeze
-has not been declared.
+constraints are in, and run-7 is the first pass through scan, the clock
+trunks and routing; its misses stand in `signoff/pending` and below. RTL
+freeze has not been declared.
 
 ## Targets and results
 
 Bench figures come from `signoff run --only lock,design,bench` on commit
-`be8021e` (RTL of `4151aab`). Layout figures come from run-5 (RTL
-`4151aab`, flow of `3e931c4` with the pin placement before `4d7d7a3` and the constraints before `2dc869d`), described in `runs/first_pass.rst`.
+`be8021e` (RTL of `4151aab`, unchanged since). Layout figures come from
+run-7, the flow of `cfad1ae` from synthesis on, described in
+`runs/clock_trunk.rst`; the clock and Gray bus figures are from its tree
+database with estimated wires.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,18 +30,18 @@ Bench figures come from `signoff run --only lock,design,bench` on commit
 | Nak to first replayed beat | at most 8 core cycles | 6 cycles (nak at a flit boundary) | bench `test=latency` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30, 19 of 20 | `signoff run --only mutants` on `be8021e` |
 | Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | `signoff run --only coverage` on `be8021e` |
-| Setup slack at SS after placement | within about 5% of 941 ps (-47 ps) | -255 ps (TNS -12.1 ns) before any repair; +0.7 ps, no violating endpoint, after the tree's setup repair at placement parasitics | run-5 |
-| Cells after synthesis | at most 150,000 (planned about 50,000) | 86,744 at `DESKEW_DEPTH` 6 | run-5 |
-| Scan chains | 16 of at most 1,000 flops | 16 of 1,079 to 1,080 | run-5, floorplan check |
-| Utilization over the L-shaped core | 52% | 55.7% after detailed placement | run-5, floorplan check |
-| core_clk insertion and skew | 350 ps, 80 ps | 706 ps, 202 ps at SS; 496 ps, 199 ps at FF (estimated wires) | run-5 after the tree, clock tree report |
-| rx_clk insertion and skew | 350 ps, 80 ps | 152 to 204 ps, at most 15.6 ps at SS | run-5 after the tree, clock tree report |
-| tx_clk insertion | 350 ps | 413 ps at SS, 291 ps at FF | run-5 after the tree, clock tree report |
-| cfg_clk insertion and skew | 350 ps, 80 ps | 272 ps, 60 ps at SS, and about 300 ps earlier than core_clk | run-5 after the tree, clock tree report |
-| Gray bus launch to first stage | at most 600 ps | 235.3 ps SS, 107.3 ps FF (all 64 buses) | run-5 after the tree, estimated wires, Gray bus report |
-| Gray bus arrival spread | at most 120 ps | 116.2 ps SS, 98.0 ps FF | same |
-| SLVT share | at most 35% of cells | 7.81% | run-5 after the tree, SLVT check |
-| Hold slack after repair | not negative | -215.7 ps (TNS -11.86 ns) | run-5 after the tree, placement parasitics |
+| Setup slack at SS after the tree | not negative | -346 ps before repair; +0.5 ps, no violating endpoint, after repair at placement parasitics | run-7 |
+| Cells after synthesis | at most 150,000 (planned about 50,000) | 86,744 at `DESKEW_DEPTH` 6 | run-7 |
+| Scan chains | 16 of at most 1,000 flops | 16 of 1,079 to 1,080 | run-7, floorplan check |
+| Utilization over the L-shaped core | 52% | 55.7% after placement, 57.3% after the tree's repair | run-7, floorplan check |
+| core_clk insertion and skew | 350 ps, 80 ps | 636 ps, 189 ps at SS (registers 447 to 575 ps, the latest sinks capture macros) | run-7 after the tree, clock tree report |
+| rx_clk insertion and skew | 350 ps, 80 ps | 145 to 206 ps, at most 14.6 ps at SS | same |
+| tx_clk insertion | 350 ps | 340 ps at SS | same |
+| cfg_clk insertion and skew | 350 ps, 80 ps | 537 ps, 73 ps at SS, level with core_clk | same |
+| Gray bus launch to first stage | at most 600 ps | 238.9 ps SS, 110.8 ps FF (all 64 buses pass) | run-7 after the tree, estimated wires, Gray bus report |
+| Gray bus arrival spread | at most 120 ps | 94.3 ps SS, 55.2 ps FF | same |
+| SLVT share | at most 35% of cells | 8.14% of 97,621 cells | run-7 after the tree, SLVT check |
+| Hold slack after repair | not negative | -106 ps on a scan input path that only the flow's SDC times (TNS -0.46 ns), 5,039 hold buffers | run-7 after the tree, placement parasitics |
 | Static IR drop | at most 3% | not measured (no routed database) | |
 | Early sign-off (lock, placement, sdc, constrained, exceptions) | pass | 5 of 5 pass | `signoff run --early` on run-5's tree database, configuration of `739f689` |
 
@@ -58,39 +60,45 @@ Closed:
   length, lane shift, the far-side cases and equal latency on every lane.
   Coverage is above 90%.
 - Constraints for modes `func` and `shift`, the clock-domain crossings
-  listed for sign-off (the crossings check passes 12 of 12 items on run-5's
+  listed for sign-off (the crossings check passed 12 of 12 items on run-5's
   tree database, chains and lockup latches included), and the floorplan
   check.
 - Scan: flop swap after the floorplan and 16 chains stitched by location
   with lockup latches; the scan shift simulation flushes all 16 chains of
   the stitched netlist.
+- Clock trunks for core_clk, cfg_clk and tx_clk, with a buffer at every
+  macro clock pin (`runs/clock_trunk.rst`). cfg_clk now arrives level with
+  core_clk, and the hold buffers after the tree fell from about 10,800 to
+  5,039.
 - The project's own checks, each seen to fail on a bad input: the Gray bus
   report, the clock tree report, the SLVT share, the four-state simulation
   and the scan shift simulation (`make signoff` runs them after `signoff`).
+- The hand-off views target, `make handoff` (abstract LEF, Liberty timing
+  models and SPEF at SS and FF, netlist, GDS and the mode SDCs). Its
+  extraction step has not yet run on a routed database of this design.
 
 Open:
 
-- Routing. Run-5 reached global routing after the tree and its repair,
-  and global routing did not converge: 20,621 overflowing tracks at 42%
-  average use, most of them around the replay buffer's channels and in the
-  middle of the lane band (`runs/first_pass.rst`). There is no routed
-  database, GDS or full `signoff run` in either mode yet, so IR drop, DRC,
-  LVS, power, extracted timing and the per-bus report from extracted
-  timing are not measured.
-- core_clk's tree: 706 ps insertion and 202 ps skew at SS against 350 and
-  80 ps, from the stock builder below a root at the north edge. tx_clk's
-  insertion is 413 ps at SS against 350 ps. An own trunk is not built.
-- cfg_clk is clocked about 300 ps before core_clk. The hold repair after
-  the tree stops at -215.7 ps (TNS -11.86 ns). Two ways to put a delay
-  chain at the cfg root failed in the tools (see the implementation
-  notes, section Clocking).
-- Setup before any repair is -255 ps after detailed placement, from the
-  gather of the receive flags into each lane's read decision. Setup repair
-  after the tree reaches zero violations at placement parasitics.
-- Legalizing the lane regions moves about 19,000 cells and adds 65% of
-  wire length, because global placement does not see the regions.
-- Utilization over the L-shaped core is 58.2% after the tree's repair,
-  above the 52% +- 6 band (6,527 hold buffers).
+- Routing. Run-7 is in global routing. Run-5's global routing did not
+  converge (20,621 overflowing tracks after the tree); run-7 has half the
+  hold buffers and 5,367 overflowing tracks after five of its 30 extra
+  iterations. There is no routed database, GDS or full `signoff run` in
+  either mode yet, so IR drop, DRC, LVS, power, extracted timing and the
+  per-bus report from extracted timing are not measured.
+- core_clk's insertion (636 ps) and skew (189 ps) at SS against 350 and
+  80 ps. Most registers lie between 447 and 520 ps. The capture macros,
+  behind their bank clock gates, are the latest sinks. The 190 um run from
+  the north pin to the middle of the sinks costs about 180 ps with the
+  platform's wire estimate.
+- cfg_clk's insertion is 537 ps against 350 ps, since it is balanced with
+  core_clk.
+- Setup before repair is -346 ps after the tree, from the gather of the
+  receive flags into each lane's read decision. Repair reaches zero
+  violations at placement parasitics.
+- Legalizing the lane regions moves many cells, because global placement
+  does not see the regions.
+- Utilization over the L-shaped core is 57.3% after the tree's repair,
+  within the 52% +- 6 band but above 52%.
 - Scan chains are 1,079 to 1,080 flops against 1,000 (`signoff/pending`).
 - Mutants: 25 of 30 against 26 (`signoff/pending`); the survivors and why
   no port test sees them are listed there.
@@ -98,8 +106,6 @@ Open:
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0.
 - RTL freeze and the outline at 52% utilization are not declared.
-- The hand-off views (abstract LEF, Liberty timing model, SPEF, SDC) have
-  no Makefile target yet.
 
 ## Using the repository
 
@@ -113,9 +119,9 @@ project's sign-off tool. `make model` also needs Rumur.
 | `bash .ci/run` | The test command that CI runs: pytest, `signoff run --only lock,design,bench,mutants`, the flow through global placement, the floorplan check and its two bad inputs, and `signoff run --early` |
 | `make place` | Synthesis, floorplan, scan swap and stitch, and placement in `build/orfs` |
 | `make final` | The flow to GDS: clock trees, routing and finishing |
+| `make handoff` | The hand-off views in `build/handoff`, from the final database |
 | `make model` | The Murphi models and their broken copies, outside CI |
 | `make signoff` | The whole flow, a full sign-off run, and the project's own checks (SLVT share, four-state simulation, scan shift simulation, Gray bus and clock tree reports at SS and FF, and each check's bad input), failing at the end where any failed |
 
 The design has one level, so flat timing across a hierarchy does not
-apply to it. The Makefile does not build the hand-off views (abstract LEF,
-Liberty timing model, SPEF, SDC) yet.
+apply to it.
