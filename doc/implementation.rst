@@ -20,8 +20,22 @@ The size follows from the first placed runs. Cells, taps and macros take
 24,257 um2 after detailed placement (place-2), of which the 16 macros are
 13,343 um2. At the planned starting utilization of 52%, that area needs
 46,650 um2 of L-shaped core. The outline gives 48,476 um2, or 50.0%, and
-leaves room for the tree, hold buffers and scan that later stages add. The
-outline is fixed at RTL freeze, which has not been declared yet.
+leaves room for the tree, hold buffers and scan that later stages add.
+Synthesis of the frozen RTL gives 24,699 um2 of cells and macros, 50.9% of
+the L-shaped core. The outline is fixed from RTL freeze on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Corners (um)
+   * - Die bounding box
+     - (0, 0) to (319.68, 211.68)
+   * - L-shaped core
+     - (2.16, 2.16), (157.68, 2.16), (157.68, 108.00), (317.52, 108.00),
+       (317.52, 209.52), (2.16, 209.52)
+   * - PHY quarter (notch)
+     - (159.84, 0) to (319.68, 105.84)
 
 The south-east quarter is cut from the rows and carries a placement
 blockage and routing obstructions on all ten routing layers, so that no

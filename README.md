@@ -12,8 +12,7 @@ in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 
 The design is **not signed off**. The RTL, testbench, models and
 constraints are in, and run-7 is the first pass through scan, the clock
-trunks and routing; its misses stand in `signoff/pending` and below. RTL
-freeze has not been declared.
+trunks and routing; its misses stand in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -55,6 +54,15 @@ Closed:
   ack/nak and credit protocol and of the nak-to-replay pipeline
   (`make model`; their findings are in the specification).
 - RTL of every unit at full size, with `DESKEW_DEPTH` set to 6.
+- RTL freeze, at the RTL of `4151aab`. No run since has called for an RTL
+  change: the setup misses before repair are closed by the repair after
+  the tree, and the mutant survivors call for tests. From here an RTL
+  change needs a reason from a report, a review or a failing test. The
+  outline is fixed with it: a die of 319.68 x 211.68 um, and an L-shaped
+  core from (2.16, 2.16) to (157.68, 2.16), (157.68, 108.00),
+  (317.52, 108.00), (317.52, 209.52) and (2.16, 209.52) um, 48,476 um2,
+  which the frozen RTL's 24,699 um2 of cells and macros fill to 50.9% after
+  synthesis (run-7).
 - The self-checking bench: 12 runs pass under the sign-off tool, including
   deskew across the full range, each reset alone and at its minimum
   length, lane shift, the far-side cases and equal latency on every lane.
@@ -105,7 +113,6 @@ Open:
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0.
-- RTL freeze and the outline at 52% utilization are not declared.
 
 ## Using the repository
 
@@ -124,4 +131,5 @@ project's sign-off tool. `make model` also needs Rumur.
 | `make signoff` | The whole flow, a full sign-off run, and the project's own checks (SLVT share, four-state simulation, scan shift simulation, Gray bus and clock tree reports at SS and FF, and each check's bad input), failing at the end where any failed |
 
 The design has one level, so flat timing across a hierarchy does not
-apply to it.
+apply to it. The constraints set no slew limit on clock paths, so there is
+no own check of clock-tree slew beyond sign-off's electrical check.
