@@ -56,6 +56,7 @@ module d2dx_flit_checker (
   int unsigned unsent_flits = 0;
   corruption_t corruptions [$];
   corruption_t fired [$];
+  flit_t early_accepts [$];
   int unsigned flit_count = 0;
   int aligned_blocks_sent = -1;
   bit block_before_flit = 0;
@@ -167,6 +168,7 @@ module d2dx_flit_checker (
   endfunction
 
   function automatic void transmit_sequence_reset();
+    early_accepts.delete();
     nseq = 0;
     oseq = 0;
     oseq_values.delete();
@@ -459,9 +461,28 @@ module d2dx_flit_checker (
     action = far_receiver.receive(flit, crc_ok);
     if (action == RX_ACCEPT) begin
       header = flit_header(flit);
-      if (flit_payload(flit) != sent[header.seq]) begin
+
+      // hold a flit that the far side decodes before the transmit monitor does
+      if (!in_replay && header.seq == nseq) begin
+        early_accepts.push_back(flit);
+      end else if (flit_payload(flit) != sent[header.seq]) begin
         fail($sformatf("far side accepts flit %0d with the wrong payload", header.seq));
       end
+    end
+  endfunction
+
+  // Compare held far-side flits once the transmit monitor has sent them
+  function automatic void check_early_accepts();
+    while (early_accepts.size() > 0) begin
+      header_t header;
+      header = flit_header(early_accepts[0]);
+      if (seq_distance(header.seq, nseq) == 0 || seq_distance(header.seq, nseq) > WINDOW) begin
+        return;
+      end
+      if (flit_payload(early_accepts[0]) != sent[header.seq]) begin
+        fail($sformatf("far side accepts flit %0d with the wrong payload", header.seq));
+      end
+      void'(early_accepts.pop_front());
     end
   endfunction
 
@@ -510,6 +531,7 @@ module d2dx_flit_checker (
       end
       if (event_now.flit_valid) begin
         transmit_flit(event_now.flit, event_now.crc_ok);
+        check_early_accepts();
       end
 
       // what the far side accepts

@@ -876,15 +876,65 @@ module d2dx_port_tb;
     if (script_status[9] || !script_status[10]) begin
       fail($sformatf("%s: engine not stopped after entry 511 (SCRIPT_STATUS 0x%08h)", what, script_status));
     end
+    if (script_status[8:0] != 9'd511 || script_status[31:16] != 16'd508) begin
+      fail($sformatf("%s: entry index %0d and MISSED %0d after entry 511, expected 511 and 508", what, script_status[8:0], script_status[31:16]));
+    end
     if (naks_after - naks_before != 4) begin
       fail($sformatf("%s: 4 corruptions drew %0d naks", what, naks_after - naks_before));
     end
     expect_read(REG_CRC_ERROR_COUNT, crc_before + 4, what);
+
+    // the engine has stopped with SCRIPT_ENABLE still set, so the window answers
+    check_window_after_stop(what, 511);
     settle_and_check(what, 1);
     script_stop();
     if (scoreboard.corruptions.size() != 0) begin
       fail($sformatf("%s: %0d scripted corruptions never seen", what, scoreboard.corruptions.size()));
     end
+
+    // a restart begins again at entry 0, with entry 1 as END for now
+    script_entry(0, 30, script_high(ACTION_CORRUPT, 5, 1, 16'h0101, 0));
+    script_entry(1, 0, script_high(ACTION_END, 0, 0, 0, 0));
+    scoreboard.expect_corruption(5, 1, 16'h0101);
+    script_start();
+    wait_script_done(4000, what);
+    wait_flits(20);
+    reg_read(REG_SCRIPT_STATUS, script_status);
+    if (script_status[8:0] != 9'd1 || script_status[31:16] != 16'd0 || !script_status[10]) begin
+      fail($sformatf("%s: restart after entry 511 ends with SCRIPT_STATUS 0x%08h, expected entry 1 and none missed", what, script_status));
+    end
+    if (scoreboard.corruptions.size() != 0) begin
+      fail($sformatf("%s: the first entry of a restart did not fire", what));
+    end
+    settle_and_check(what, 1);
+    script_stop();
+    script_entry(1, 0, filler);
+  endtask
+
+  // Read and write the window while the engine is stopped and SCRIPT_ENABLE is still set
+  task automatic check_window_after_stop(input string what, input int last);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] script_status;
+    logic [1:0] response;
+    bit done;
+    reg_read(REG_SCRIPT_STATUS, script_status);
+    axi_read(SCRIPT_WINDOW + 16'(8 * last + 4), high, response, done);
+    if (!done || response != RESP_OKAY) begin
+      fail($sformatf("%s: window read of entry %0d after the stop answered %0d", what, last, response));
+    end
+    for (int offset = 1; offset <= 2; offset++) begin
+      int entry;
+      entry = (last + offset) % 512;
+      reg_read(SCRIPT_WINDOW + 16'(8 * entry), low);
+      reg_read(SCRIPT_WINDOW + 16'(8 * entry + 4), high);
+      reg_write(SCRIPT_WINDOW + 16'(8 * entry), ~low);
+      expect_read(SCRIPT_WINDOW + 16'(8 * entry), ~low, $sformatf("%s: entry %0d written after the stop", what, entry));
+      expect_read(SCRIPT_WINDOW + 16'(8 * entry + 4), high, $sformatf("%s: entry %0d high word after the stop", what, entry));
+      reg_write(SCRIPT_WINDOW + 16'(8 * entry), low);
+      expect_read(SCRIPT_WINDOW + 16'(8 * entry), low, $sformatf("%s: entry %0d restored after the stop", what, entry));
+    end
+    expect_read(REG_SCRIPT_STATUS, script_status, $sformatf("%s: SCRIPT_STATUS after window accesses", what));
   endtask
 
   // Fire closely spaced entries across the bank boundary, with missed entries between them
@@ -907,8 +957,11 @@ module d2dx_port_tb;
     entries = '{248, 250, 253, 254, 255, 256, 258, 259, 263};
 
     // entries 1 to 239 still hold the missed fillers of the long script
+    //
+    // Entry 0 names flit 1, so that it always waits and fires unseen. A
+    // filler at flit 0 would fire or be missed by the phase of the start.
     note($sformatf("%s: writing entries 0 and %0d to %0d", what, first_entry - 8, last_entry + 1));
-    script_entry(0, 0, script_high(ACTION_CORRUPT, 0, 0, 16'h0000, 0));
+    script_entry(0, 1, script_high(ACTION_CORRUPT, 0, 0, 16'h0000, 0));
     for (int entry = first_entry - 8; entry < last_entry; entry++) begin
       script_entry(entry, 0, script_high(ACTION_CORRUPT, entry % LANES, entry % FLIT_BEATS, 16'(entry + 1), 0));
     end
@@ -919,7 +972,7 @@ module d2dx_port_tb;
     // the entry after END names a passed flit, so a fetch of it would count as missed
     script_entry(last_entry, 148, script_high(ACTION_END, 0, 0, 0, 0));
     script_entry(last_entry + 1, 1, script_high(ACTION_CORRUPT, 7, 7, 16'h0808, 0));
-    missed = last_entry - entries.size();
+    missed = last_entry - entries.size() - 1;
 
     // read back both sides of the boundary
     for (int entry = first_entry; entry <= last_entry + 1; entry++) begin
@@ -961,6 +1014,7 @@ module d2dx_port_tb;
     if (int'(script_status[8:0]) != last_entry) begin
       fail($sformatf("%s: entry index %0d at the stop, the END entry is %0d", what, script_status[8:0], last_entry));
     end
+    check_window_after_stop(what, last_entry);
     wait_flits(60);
     settle_and_check(what, 1);
     script_stop();
@@ -1222,6 +1276,18 @@ module d2dx_port_tb;
     wait_ps(random_range(1, 3000));
     rx_rst_n = 1'b1;
     wait_link_up(4000, what);
+  endtask
+
+  // Restart the receive lanes with every lane released in the same beat
+  task automatic retrain_rx_same_beat(input int skew_ps [LANES], input string what);
+    rx_rst_n = 1'b0;
+    wait_ns(34);
+    set_skews(skew_ps);
+    @(posedge tx_clk);
+    #100ps;
+    rx_rst_n = 1'b1;
+    wait_link_up(4000, what);
+    wait_flits(20);
   endtask
 
   task automatic run_latency();
@@ -1863,6 +1929,7 @@ module d2dx_port_tb;
   task automatic run_lanes();
     int skews [LANES];
     int stopped [2] = '{0, 9};
+    int late [2] = '{4, 40};
     logic [31:0] overflow;
     real lowest_latency;
     real highest_latency;
@@ -1986,6 +2053,57 @@ module d2dx_port_tb;
       expect_read(REG_LANE_SHIFT_HI, 32'h0, "shifts after a tx reset");
     end
 
+    // the same shifts with no wire skew, so lane 4 alone reaches the far side one beat early
+    begin
+      string what;
+      int entry;
+      logic [31:0] taps [2];
+      logic [31:0] crc_before;
+      logic [31:0] crc_after;
+      what = "every lane but 4 shifted, no wire skew";
+      note(what);
+      for (int k = 0; k < LANES; k++) begin
+        skews[k] = 300;
+      end
+      retrain_rx_same_beat(skews, what);
+      entry = 0;
+      for (int k = 0; k < LANES; k++) begin
+        if (k != 4) begin
+          script_entry(entry, 20 + entry, script_high(ACTION_SHIFT, k, 0, 0, 1));
+          scoreboard.expect_shift(k, 1);
+          entry++;
+        end
+      end
+      script_entry(entry, 0, script_high(ACTION_END, 0, 0, 0, 0));
+      script_start();
+      wait_script_done(40000, what);
+      wait_link_up(4000, what);
+      script_stop();
+      expect_read(REG_LANE_SHIFT_LO, 32'h1110_1111, what);
+      expect_read(REG_LANE_SHIFT_HI, 32'h1111_1111, what);
+
+      // retrain with every lane released in one beat, so that the taps show the shifts alone
+      retrain_rx_same_beat(skews, what);
+      reg_read(REG_LANE_DELAY_LO, taps[0]);
+      reg_read(REG_LANE_DELAY_HI, taps[1]);
+      note($sformatf("%s: taps 0x%08h%08h", what, taps[1], taps[0]));
+      for (int k = 0; k < LANES; k++) begin
+        if (k != 4 && lane_tap(taps, 4) - lane_tap(taps, k) != 1) begin
+          fail($sformatf("%s: lane 4 tap %0d, lane %0d tap %0d, expected lane 4 one beat more", what, lane_tap(taps, 4), k, lane_tap(taps, k)));
+        end
+      end
+      clear_events();
+      reg_read(REG_CRC_ERROR_COUNT, crc_before);
+      wait_flits(100);
+      reg_read(REG_CRC_ERROR_COUNT, crc_after);
+      if (crc_after != crc_before) begin
+        fail($sformatf("%s: %0d CRC errors", what, crc_after - crc_before));
+      end
+      expect_no_event(EVENT_LINK_DOWN, what);
+      settle_and_check(what, 1);
+      pulse_tx_reset("clear the shifts");
+    end
+
     // an rx reset while lane 6 has no clock, which returns during the reset or up to two beats after it
     for (int round = 0; round < 2; round++) begin
       string what;
@@ -2005,6 +2123,64 @@ module d2dx_port_tb;
       clear_events();
       wait_flits(40);
       expect_no_event(EVENT_CRC_ERROR, what);
+      settle_and_check(what, 1);
+    end
+
+    // an rx reset in which lane 6 takes one clock edge and then stops
+    //
+    // That edge clears lane 6's write side, so a clock back 4 beats after
+    // release reads as a late release, and one back after 40 beats leaves
+    // every other lane overflowed and lane 6 empty.
+    for (int k = 0; k < LANES; k++) begin
+      skews[k] = 300;
+    end
+    retrain_rx_same_beat(skews, "lane 6 stopped in reset");
+    foreach (late[i]) begin
+      string what;
+      logic [31:0] taps [2];
+      what = $sformatf("lane 6 stopped after one edge in reset, back %0d ns after release", late[i]);
+      note(what);
+      clear_events();
+      @(posedge rx_clk[6]);
+      #100ps;
+      rx_rst_n = 1'b0;
+      @(posedge rx_clk[6]);
+      #100ps;
+      phy.lane_hold[6] = 1;
+      wait_ns(34);
+      rx_rst_n = 1'b1;
+      wait_ns(late[i]);
+      phy.lane_hold[6] = 0;
+      if (late[i] <= DESKEW_DEPTH) begin
+        wait_link_retrained(4000, what);
+        wait_flits(20);
+        reg_read(REG_LANE_DELAY_LO, taps[0]);
+        reg_read(REG_LANE_DELAY_HI, taps[1]);
+        note($sformatf("%s: taps 0x%08h%08h", what, taps[1], taps[0]));
+        for (int k = 0; k < LANES; k++) begin
+          int lead;
+          lead = lane_tap(taps, 6) - lane_tap(taps, k);
+          if (k != 6 && (lead < late[i] - 1 || lead > late[i] + 1 || lane_tap(taps, k) != lane_tap(taps, 0))) begin
+            fail($sformatf("%s: lane 6 tap %0d, lane %0d tap %0d", what, lane_tap(taps, 6), k, lane_tap(taps, k)));
+          end
+        end
+        expect_no_event(EVENT_SKEW_RANGE, what);
+        expect_no_event(EVENT_EB_OVERFLOW, what);
+        expect_no_event(EVENT_CRC_ERROR, what);
+        expect_read(REG_LANE_OVERFLOW, 32'h0, what);
+      end else begin
+        wait_ns(100);
+        reg_read(REG_LANE_OVERFLOW, overflow);
+        note($sformatf("%s: LANE_OVERFLOW 0x%04h", what, overflow[15:0]));
+        if (overflow != 32'h0000_FFBF) begin
+          fail($sformatf("%s: LANE_OVERFLOW 0x%08h, expected every lane but 6", what, overflow));
+        end
+        wait_link_retrained(4000, what);
+        reg_write(REG_LANE_OVERFLOW, 32'h0000_FFFF);
+        clear_events();
+        wait_flits(20);
+        expect_no_event(EVENT_CRC_ERROR, what);
+      end
       settle_and_check(what, 1);
     end
   endtask

@@ -27,7 +27,7 @@ database with estimated wires.
 | Throughput, weaker direction | at least 32.0 GB/s | 32.0 GB/s | bench `test=workload` |
 | Lane pin to destriped beat | at most 10 core cycles | 8.15 cycles (worst release offset) | bench `test=latency` |
 | Nak to first replayed beat | at most 8 core cycles | 6 cycles (nak at a flit boundary) | bench `test=latency` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30, 19 of 20 | `signoff run --only mutants` on `be8021e` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff run --only lock,design,bench,mutants` on the bench of this commit |
 | Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | `signoff run --only coverage` on `be8021e` |
 | Setup slack at SS after the tree | not negative | -346 ps before repair; +0.5 ps, no violating endpoint, after repair at placement parasitics | run-7 |
 | Cells after synthesis | at most 150,000 (planned about 50,000) | 86,744 at `DESKEW_DEPTH` 6 | run-7 |
@@ -108,8 +108,13 @@ Open:
 - Utilization over the L-shaped core is 57.3% after the tree's repair,
   within the 52% +- 6 band but above 52%.
 - Scan chains are 1,079 to 1,080 flops against 1,000 (`signoff/pending`).
-- Mutants: 25 of 30 against 26 (`signoff/pending`); the survivors and why
-  no port test sees them are listed there.
+- Three mutants survive (27 of 30 caught, bar 26): the script engine's
+  fetch after a stop, whose fetched entry is never used; script bank 1's
+  clock gate with its clock inverted, which samples the same registered
+  inputs half a cycle sooner; and one bit of lane 11's room compare, which
+  never limits the builder at the fill levels reached. In the control draw
+  19 of 20 are caught (bar 14); the survivor is the receive checker's
+  status word, not yet studied.
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0.
