@@ -9,12 +9,12 @@ FLOW_WORK := $(BUILD)/orfs
 RESULTS := $(FLOW_WORK)/results/asap7/d2dx_port/base
 SIGNOFF_CONFIG := signoff/d2dx_port.toml
 
-# ORFS, with the project's settings and pinned threads: 8 for every
-# stage
+# ORFS, with the project's settings and pinned threads: 8 through the
+# tree, 14 for routing and finishing
 ORFS_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FAKERAM_LIB_DIR=$(BUILD)/fakeram DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 ORFS = $(MAKE) $(ORFS_ARGS) NUM_CORES=8
-ORFS_LATE = $(MAKE) $(ORFS_ARGS) NUM_CORES=8
+ORFS_LATE = $(MAKE) $(ORFS_ARGS) NUM_CORES=14
 
 .PHONY: all model fakeram-libs synth floorplan global-place place cts route final check-floorplan \
 	signoff-function signoff-early signoff pytest ci clean check-slvt check-fourstate scan-sim scan-sim-case reports check-reports \
@@ -49,7 +49,7 @@ place: floorplan
 	$(ORFS) place
 
 cts: place
-	$(ORFS_LATE) cts
+	$(ORFS) cts
 
 route: cts
 	$(ORFS_LATE) route

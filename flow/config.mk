@@ -98,12 +98,13 @@ export HOLD_SLACK_MARGIN = 15
 # Timing is repaired once, after the tree. The stock repair at global route
 # is skipped in this first pass to keep a run to GDS within a few hours.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Global routing goes on to detailed routing with any overflow it cannot
-# remove, and detailed routing stops after 30 iterations, so that this
-# first pass reaches GDS and sign-off with its misses counted. Run-5's
-# global routing was stopped after 70 minutes without converging.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 30
+# Global routing goes on to detailed routing with any overflow that 15
+# iterations leave (run-7's overflow stopped falling at about 1,700 after
+# 15), and detailed routing stops after 20 iterations, so that this first
+# pass reaches GDS and sign-off with its misses counted.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20
 export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

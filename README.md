@@ -118,6 +118,11 @@ Open:
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0.
+- In a probe outside the bench's runs, lane 11 shifted several times in a
+  row made the bench's transmit monitor report CRC errors at the transmit
+  pins that no script asked for, while the port's own receiver saw none.
+  The monitor's tracking of repeated shifts on one lane is suspect; no run
+  uses that case.
 
 ## Using the repository
 
