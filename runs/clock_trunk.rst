@@ -96,3 +96,37 @@ macros, cfg_clk 464 to 537 ps, tx_clk 304 to 340 ps, and rx_clk 145 to
 Global routing with two iterations, run alone on run-7's databases, found
 5,117 overflowing tracks after placement and 4,373 after the tree and
 before repair, so the tree itself adds no congestion.
+
+Global routing of run-7 (30 iterations allowed) took 19 minutes for pin
+access and then reduced its overflow slowly. The congestion reports gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra iteration
+     - 5
+     - 10
+     - 15
+     - 20
+   * - Overflow (sum over gcells)
+     - 5,367
+     - 2,059
+     - 1,732
+     - 1,710
+
+What is left lies in the top of the lane band (x 20 to 120 um, y 60 to
+120 um), where lanes 1 to 8 send their words to the hub, horizontal on M2,
+M4 and M6. A second copy (run-7b, 5 iterations) showed why run-5's global
+routing never ended::
+
+    [INFO GRT-0102] Start extra iteration 4/5
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_core_clk_trunk_0_1_1_0_1_net
+    [INFO GRT-0102] Start extra iteration 1/5
+
+The router, when its iterations end with overflow, takes the non-default
+rule off one clock net and runs all its iterations again, once for each
+of the 112 nets that the tree builder gave double spacing. Both runs were
+stopped after about 110 and 55 minutes. ``flow/global_route_pre.tcl`` now
+takes the rules off before routing, global routing takes 15 iterations
+and continues with what overflow is left, and run-7c routes run-7's tree
+database with that flow.
