@@ -98,12 +98,13 @@ export HOLD_SLACK_MARGIN = 15
 # Timing is repaired once, after the tree. The stock repair at global route
 # is skipped in this first pass to keep a run to GDS within a few hours.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Global routing goes on to detailed routing with any overflow that 15
-# iterations leave (run-7's overflow stopped falling at about 1,700 after
-# 15), and detailed routing stops after 20 iterations, so that this first
-# pass reaches GDS and sign-off with its misses counted.
+# Global routing goes on to detailed routing with any overflow that 10
+# iterations leave (run-7's overflow fell from 2,059 after 10 only to
+# 1,710 after 20, at about 4 minutes an iteration), and detailed routing
+# stops after 20 iterations, so that this first pass reaches GDS and
+# sign-off with its misses counted.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2
