@@ -266,8 +266,17 @@ adder map. ``DFFHQx4`` is left out so that every flop has a scan twin
 later. Every OpenROAD stage loads the slow and fast corners with the
 macros' views in both. Signals route on M2 to M7. The stock metrics
 reports are skipped, because with scan_en free they time every path from
-each input without end. The thread count is pinned at 8 for every stage.
-Timing repair at global route is skipped in this first pass. Global
-routing goes on with any overflow that it cannot remove, and detailed
-routing stops after 30 iterations, so that the first pass reaches GDS and
-sign-off with every miss counted.
+each input without end. The thread count is pinned at 8 through the
+clock tree and at 14 for routing and finishing. Timing repair at global
+route is skipped in this first pass.
+
+Before global routing, ``flow/global_route_pre.tcl`` takes the tree's
+non-default rules off its root nets. The router, when its iterations end
+with overflow, drops those rules one net at a time and repeats all its
+iterations for each net, which is why run-5's and run-7's global routing
+did not end. Global routing takes 10 iterations and goes on with any
+overflow that is left, and detailed routing stops after 20 iterations, so
+that the first pass reaches GDS and sign-off with every miss counted. The
+flow gives ``-allow_congestion`` to its first global route only, and its
+incremental route after power recovery then stops on the same overflow,
+so the hook adds the flag to every global route of the stage.
