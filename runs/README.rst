@@ -84,11 +84,35 @@ and macros; utilization is over the L-shaped core (48,476 um2).
      - 6,339 (before the tree)
      - not run
      -
+   * - run-7
+     - 4151aab (flow cfad1ae)
+     - global route (stopped after 110 minutes, see run-7c)
+     - +0.5 after the tree's repair (placement parasitics); -346 before it
+     - 0; -45.8 before it
+     - -106 on a scan input path (TNS -0.46 ns), 5,039 hold buffers
+     - 2,059 after 10 extra iterations (5,117 before the tree, two
+       iterations)
+     - not run
+     - 27,796 (57.3%) after the tree's repair
+   * - run-7c
+     - run-7's tree database, flow 0690ac0 then ce9465f
+     - global route: 1,730 overflow after 15 iterations, then stopped
+       (GRT-0116); second attempt with 10 iterations in progress
+     - as run-7
+     - as run-7
+     - as run-7
+     - 1,730
+     - not run
+     - as run-7
+
+RTL freeze is declared at the RTL of ``4151aab`` after run-7, with the
+outline given in the implementation notes (section Outline).
 
 Records: ``crc_parity_tree.rst`` (place-0 and place-1),
 ``trial_synthesis.rst`` (cell counts and the deskew depth),
 ``trial_place.rst`` (place-2 and place-3), ``first_pass.rst`` (place-4
-and run-5).
+and run-5), ``clock_trunk.rst`` (the tree trials cts-a to cts-d and
+run-7).
 
 ``layout_placed.png`` is generated: ``scripts/layout_dump.tcl`` dumps
 run-5's database after the clock tree and its repair (``4_cts.odb``) and

@@ -130,3 +130,26 @@ stopped after about 110 and 55 minutes. ``flow/global_route_pre.tcl`` now
 takes the rules off before routing, global routing takes 15 iterations
 and continues with what overflow is left, and run-7c routes run-7's tree
 database with that flow.
+
+Run-7c
+------
+
+Run-7c routes run-7's tree database with the rules taken off and 15
+iterations. Pin access took 11 minutes at 14 threads, and global routing
+ended after 41 minutes with 1,730 overflowing tracks, 12 at most in one
+gcell::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              946673        365262           38.58%             3 /  1 / 386
+    M4              991848        397471           40.07%             4 /  0 / 474
+    M6              825072        312086           37.83%             3 /  0 / 472
+    Total          6033325       2377574           39.41%            12 /  7 / 1730
+
+The flow's incremental route after power recovery then stopped::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+because only the first route gets ``GLOBAL_ROUTE_ARGS``. The hook now
+gives every global route of the stage ``-allow_congestion``, and the
+second attempt of run-7c takes 10 iterations.
