@@ -115,7 +115,7 @@ and run-5), ``clock_trunk.rst`` (the tree trials cts-a to cts-d and
 run-7).
 
 ``layout_placed.png`` is generated: ``scripts/layout_dump.tcl`` dumps
-run-5's database after the clock tree and its repair (``4_cts.odb``) and
+run-7's database after the clock trunks and their repair (``4_cts.odb``) and
 ``scripts/layout_picture.py`` draws it (lane cells in colour, found by
 name once the regions are released, other cells grey, macros blue with their pin
 edge in yellow, the PHY's quarter in light grey).

@@ -153,3 +153,12 @@ The flow's incremental route after power recovery then stopped::
 because only the first route gets ``GLOBAL_ROUTE_ARGS``. The hook now
 gives every global route of the stage ``-allow_congestion``, and the
 second attempt of run-7c takes 10 iterations.
+
+The layout picture of run-7's tree database (``layout_placed.png``) shows
+where the remaining overflow comes from. Cells of no lane (grey) fill the
+top third of the lane band, between the lane columns and below the replay
+macros, while the lower middle of lanes 2 to 9 stands half empty. That is
+the hub's logic spilling south, since the replay macros take the area
+above, and the lane words cross it sideways to reach the hub. Giving the
+hub its own room there, or the lanes less depth, is the next floorplan
+change to try.
