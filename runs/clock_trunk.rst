@@ -154,11 +154,12 @@ because only the first route gets ``GLOBAL_ROUTE_ARGS``. The hook now
 gives every global route of the stage ``-allow_congestion``, and the
 second attempt of run-7c takes 10 iterations.
 
-The layout picture of run-7's tree database (``layout_placed.png``) shows
-where the remaining overflow comes from. Cells of no lane (grey) fill the
-top third of the lane band, between the lane columns and below the replay
-macros, while the lower middle of lanes 2 to 9 stands half empty. That is
-the hub's logic spilling south, since the replay macros take the area
-above, and the lane words cross it sideways to reach the hub. Giving the
-hub its own room there, or the lanes less depth, is the next floorplan
-change to try.
+The layout picture of run-7's tree database (``layout_placed.png``)
+colours only lane cells that carry their lane's name, so the lanes'
+unnamed gates show grey. Counted on run-7's placed database, the top of
+the lane band (x 0 to 115 um, y 60 to 112 um), where the remaining
+overflow lies, holds 26,349 cells of the lane regions and 2 others. The
+lanes' logic is packed toward the hub end of each region, while the lower
+middle of lanes 2 to 9 stands half empty, and the lane words then run
+sideways through that dense strip to the hub. Spreading each lane's cells
+over the whole depth of its region is the next placement change to try.

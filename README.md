@@ -8,7 +8,7 @@ and capture of received beats. It is the flat block `d2dx_port`, written
 in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 1.0625 GHz core clock, with 16 fakeram macros.
 
-![Run-7 after the clock trunks and their repair: lanes in colour, other cells grey, macros blue](runs/layout_placed.png)
+![Run-7 after the clock trunks and their repair: named lane cells in colour, other cells grey, macros blue](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL, testbench, models and
 constraints are in, and run-7 is the first pass through scan, the clock
