@@ -87,12 +87,16 @@ Closed:
 
 Open:
 
-- Routing. Run-7 is in global routing. Run-5's global routing did not
-  converge (20,621 overflowing tracks after the tree); run-7 has half the
-  hold buffers and 5,367 overflowing tracks after five of its 30 extra
-  iterations. There is no routed database, GDS or full `signoff run` in
-  either mode yet, so IR drop, DRC, LVS, power, extracted timing and the
-  per-bus report from extracted timing are not measured.
+- Routing. Run-5's and run-7's global routing did not end, because the
+  router drops the tree's non-default rules one net at a time and repeats
+  all its iterations for each; the rules are now taken off first. Run-7c
+  routed run-7's tree database globally to 1,730 overflowing tracks, in
+  the top of the lane band where the lanes' logic is packed toward the hub
+  (`runs/clock_trunk.rst`), and then stopped in the flow's incremental
+  route (GRT-0116), which the route hook now also lets continue. There is
+  no routed database, GDS or full `signoff run` in either mode yet, so IR
+  drop, DRC, LVS, power, extracted timing and the per-bus report from
+  extracted timing are not measured.
 - core_clk's insertion (636 ps) and skew (189 ps) at SS against 350 and
   80 ps. Most registers lie between 447 and 520 ps. The capture macros,
   behind their bank clock gates, are the latest sinks. The 190 um run from
