@@ -277,6 +277,7 @@ iterations for each net, which is why run-5's and run-7's global routing
 did not end. Global routing takes 10 iterations and goes on with any
 overflow that is left, and detailed routing stops after 20 iterations, so
 that the first pass reaches GDS and sign-off with every miss counted. The
-flow gives ``-allow_congestion`` to its first global route only, and its
+flow gives ``-allow_congestion`` to its first global route only. Its
 incremental route after power recovery then stops on the same overflow,
-so the hook adds the flag to every global route of the stage.
+and ``repair_antennas`` clears the setting, so ``flow/allow_congestion.tcl``
+adds the flag to both commands in global and detailed routing.

@@ -104,6 +104,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # stops after 20 iterations, so that this first pass reaches GDS and
 # sign-off with its misses counted.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/allow_congestion.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 export MIN_CLK_ROUTING_LAYER = M4

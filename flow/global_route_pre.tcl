@@ -14,17 +14,5 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: non-default rules taken off $count nets"
 
-# Keep congestion allowed for every global route of the stage
-# The flow passes GLOBAL_ROUTE_ARGS, and with it -allow_congestion, to the
-# first route only. The incremental route after its power recovery reads
-# its flags afresh and then stops on the overflow that the first route
-# accepted (GRT-0116 in run-7c), so each call gets the flag.
-if {[info commands ::global_route_stock] eq ""} {
-  rename ::global_route ::global_route_stock
-  proc ::global_route {args} {
-    if {"-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list ::global_route_stock {*}$args]
-  }
-}
+# Keep congestion allowed for the rest of the stage
+source [file join [file dirname [info script]] allow_congestion.tcl]

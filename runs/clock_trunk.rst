@@ -163,3 +163,16 @@ lanes' logic is packed toward the hub end of each region, while the lower
 middle of lanes 2 to 9 stands half empty, and the lane words then run
 sideways through that dense strip to the hub. Spreading each lane's cells
 over the whole depth of its region is the next placement change to try.
+
+The second attempt ended global routing with 1,757 overflowing tracks
+after 10 iterations (20 minutes), passed the incremental route, and then
+stopped after the antenna repair::
+
+    [INFO ANT-0002] Found 0 net violations.
+    estimate_parasitics -global_routing
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+``repair_antennas`` reroutes its diodes with the same router and clears
+the congestion setting, so ``flow/allow_congestion.tcl`` now adds the flag
+to ``repair_antennas`` as well, in global and in detailed routing. The
+third attempt of run-7c runs with it.
