@@ -98,7 +98,9 @@ and macros; utilization is over the L-shaped core (48,476 um2).
      - run-7's tree database, flow 0690ac0 then ce9465f
      - global route: 1,730 overflow after 15 iterations, then stopped
        (GRT-0116); second attempt 1,757 after 10, stopped after antenna
-       repair (EST-0005); third attempt in progress
+       repair (EST-0005); third attempt (flow 5031fd3) 1,757 after 10,
+       global routing database written, detailed routing running at the
+       session's stop
      - as run-7
      - as run-7
      - as run-7

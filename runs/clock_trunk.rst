@@ -176,3 +176,8 @@ stopped after the antenna repair::
 the congestion setting, so ``flow/allow_congestion.tcl`` now adds the flag
 to ``repair_antennas`` as well, in global and in detailed routing. The
 third attempt of run-7c runs with it.
+
+The third attempt (flow ``5031fd3``) ended global routing with 1,757
+overflowing tracks, found no antenna violation on the routes, wrote its
+global routing database (``5_1_grt.odb``) and started detailed routing,
+which was still running when the session stopped.

@@ -92,9 +92,12 @@ Open:
   all its iterations for each; the rules are now taken off first. Run-7c
   routed run-7's tree database globally to 1,730 overflowing tracks, in
   the top of the lane band where the lanes' logic is packed toward the hub
-  (`runs/clock_trunk.rst`), and then stopped in the flow's incremental
-  route (GRT-0116), which the route hook now also lets continue. There is
-  no routed database, GDS or full `signoff run` in either mode yet, so IR
+  (`runs/clock_trunk.rst`). The flow's incremental route and its antenna
+  repair then stopped on that overflow until the route hooks allowed it in
+  every call. The third attempt wrote its global routing database with
+  1,757 overflowing tracks and was in detailed routing when the session
+  stopped. There is no routed database, GDS or full `signoff run` in
+  either mode yet, so IR
   drop, DRC, LVS, power, extracted timing and the per-bus report from
   extracted timing are not measured.
 - core_clk's insertion (636 ps) and skew (189 ps) at SS against 350 and
