@@ -16,8 +16,9 @@ trunks and routing; its misses stand in `signoff/pending` and below.
 
 ## Targets and results
 
-Bench figures come from `signoff run --only lock,design,bench` on commit
-`be8021e` (RTL of `4151aab`, unchanged since). Layout figures come from
+Bench and mutant figures come from `signoff run --only
+lock,design,bench,mutants` on commit `98c325b` (RTL of `4151aab`, frozen),
+coverage from `be8021e`. Layout figures come from
 run-7, the flow of `cfad1ae` from synthesis on, described in
 `runs/clock_trunk.rst`; the clock and Gray bus figures are from its tree
 database with estimated wires.
@@ -27,7 +28,7 @@ database with estimated wires.
 | Throughput, weaker direction | at least 32.0 GB/s | 32.0 GB/s | bench `test=workload` |
 | Lane pin to destriped beat | at most 10 core cycles | 8.15 cycles (worst release offset) | bench `test=latency` |
 | Nak to first replayed beat | at most 8 core cycles | 6 cycles (nak at a flit boundary) | bench `test=latency` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff run --only lock,design,bench,mutants` on the bench of this commit |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff run --only mutants` on `98c325b` |
 | Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | `signoff run --only coverage` on `be8021e` |
 | Setup slack at SS after the tree | not negative | -346 ps before repair; +0.5 ps, no violating endpoint, after repair at placement parasitics | run-7 |
 | Cells after synthesis | at most 150,000 (planned about 50,000) | 86,744 at `DESKEW_DEPTH` 6 | run-7 |
@@ -41,6 +42,7 @@ database with estimated wires.
 | Gray bus arrival spread | at most 120 ps | 94.3 ps SS, 55.2 ps FF | same |
 | SLVT share | at most 35% of cells | 8.14% of 97,621 cells | run-7 after the tree, SLVT check |
 | Hold slack after repair | not negative | -106 ps on a scan input path that only the flow's SDC times (TNS -0.46 ns), 5,039 hold buffers | run-7 after the tree, placement parasitics |
+| Global routing overflow | none | 1,757 overflowing tracks after 10 iterations | run-7c, third attempt |
 | Static IR drop | at most 3% | not measured (no routed database) | |
 | Early sign-off (lock, placement, sdc, constrained, exceptions) | pass | 5 of 5 pass | `signoff run --early` on run-5's tree database, configuration of `739f689` |
 
