@@ -76,10 +76,10 @@ export SCAN_CHAIN_LIMIT = 1000
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_adopt.tcl
-# Cells that global placement left in the lane band must cross a lane
-# region to leave it, up to 82 um in run-5, beyond the legalizer's default
-# reach of 27 um (DPL-0017).
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/region_release.tcl
+# Cells that global placement left among the lanes move up to about 30 um
+# to find a site (29 um on run-9's placement), beyond the legalizer's
+# default reach of 27 um (DPL-0017).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export PLACE_DENSITY = 0.65
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -95,20 +95,18 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
-# Timing is repaired once, after the tree. The stock repair at global route
-# is skipped in this first pass to keep a run to GDS within a few hours.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing and slew are repaired again on the global route's parasitics
+# (run-9, without that repair, ended at -859 ps of setup at SS).
+export SKIP_INCREMENTAL_REPAIR = 0
 # Global routing goes on to detailed routing with any overflow that 10
 # iterations leave (run-7's overflow fell from 2,059 after 10 only to
 # 1,710 after 20, at about 4 minutes an iteration). Detailed routing stops
-# after its first iteration, without antenna repair after it, so that this
-# first pass reaches GDS and sign-off with its misses counted. On run-7c's
-# global routing, the first iteration alone took about 100 minutes at 10
-# threads and had 115,160 violations at 80%.
+# at 30 iterations, which bounds its time when it does not converge. The
+# kit has no antenna rules, so no antenna repair follows it.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/allow_congestion.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2

@@ -35,11 +35,11 @@ place_clock_cell [$block findInst u_core_clk_mux.u_cell] $root_x $root_y
 place_clock_cell [$block findInst u_cfg_clk_mux.u_cell] $cfg_x $root_y
 place_clock_cell [$block findInst u_tx_clk_mux.u_cell] $tx_x $tx_y
 
-# Release the lane regions
-# The regions have kept each lane's logic behind its pins through placement.
-# The lanes' clock trees and repair buffers belong inside them, which the
-# legalizer would refuse to non-members (DPL-0036 on the tree's dummy loads
-# in run-5), so the regions are removed and the cells stay where they are.
+# Release any lane region left
+# The lanes' clock trees and repair buffers belong inside the regions,
+# which the legalizer would refuse to non-members (DPL-0036 on the tree's
+# dummy loads in run-5). The regions are normally released before
+# legalization already.
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
