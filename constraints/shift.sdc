@@ -24,6 +24,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # of every scan flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds every reset high while shifting. The reset
+# synchronizers' outputs are forced high by scan_mode as well, so their
+# stages, which have no scan input, take no part in the shift.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n rx_rst_n tx_rst_n}]
+
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -37,3 +42,17 @@ set_input_delay -max 3000 {*}$scan_outside $tester_inputs
 set_input_delay -min 0 {*}$scan_outside $tester_inputs
 set_output_delay -max 3000 {*}$scan_outside [all_outputs]
 set_output_delay -min 0 {*}$scan_outside [all_outputs]
+
+# Functional inputs of the crossing registers
+# scan_en selects SI at every scan flop while shifting, and the scan shift
+# simulation flushes every chain through these registers. In func their D
+# inputs come from another clock or from a PHY port, and here both sides
+# run on scan_clk through trees that were never balanced with each other.
+# The SDFH Liberty keeps one setup and one hold arc on D without a
+# condition on SE, so these D inputs are taken out of timing in this mode.
+set crossing_captures [get_cells [list \
+  {gen_lane*.u_rx_lane.u_wr_gray_sync.stage1*} {gen_lane*.u_rx_lane.u_rd_gray_sync.stage1*} \
+  {gen_lane*.u_tx_lane.u_wr_gray_sync.stage1*} {gen_lane*.u_tx_lane.u_rd_gray_sync.stage1*} \
+  {gen_lane*.u_rx_lane.u_overflow_sync.stage1*} {gen_lane*.u_rx_lane.in_word*} \
+  {gen_lane*.u_rx_lane.read_word*} {gen_lane*.u_rx_lane.lane_word*} {gen_lane*.u_tx_lane.tx_data*}]]
+set_false_path -to [get_pins -of_objects $crossing_captures -filter "lib_pin_name == D"]

@@ -497,7 +497,8 @@ other domain that must react to it sees it through an ordinary two-stage
 synchronizer, so that both assertion and release reach its logic on a
 clock edge and no state that keeps running is split. Registers behind the
 reset synchronizers use synchronous reset. In shift mode the reset
-synchronizers are bypassed.
+synchronizers are bypassed, and the tester holds all four resets high
+while it shifts.
 
 .. list-table::
    :header-rows: 1
