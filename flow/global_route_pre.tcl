@@ -16,3 +16,23 @@ puts "grt: non-default rules taken off $count nets"
 
 # Keep congestion allowed for the rest of the stage
 source [file join [file dirname [info script]] allow_congestion.tcl]
+
+# Bound hold repair at global route
+# The stock stage repairs setup and hold in one call without a buffer
+# bound. In run-10 it stayed at -6.8 ps against the 15 ps margin on one
+# scan input (gen_lane[9].u_rx_lane.delay_word[67]/SI) and added a buffer
+# at every iteration, 110 in 160 iterations, without moving it. Hold
+# repair here stops at 0.5% of the instances in buffers, as after the
+# tree, and the stage goes on when that bound is reached (RSZ-0060).
+if {[info commands ::repair_timing_stock] eq ""} {
+  rename ::repair_timing ::repair_timing_stock
+  proc ::repair_timing {args} {
+    if {"-setup" in $args || "-hold" in $args} {
+      return [uplevel 1 [list ::repair_timing_stock {*}$args]]
+    }
+    uplevel 1 [list ::repair_timing_stock -setup {*}$args]
+    if {[catch {uplevel 1 [list ::repair_timing_stock -hold -max_buffer_percent 0.5 {*}$args]} message]} {
+      puts "grt: hold repair stopped at its buffer bound: $message"
+    }
+  }
+}
