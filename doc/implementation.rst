@@ -116,15 +116,16 @@ long side a cell goes by the area of the cells ahead of it in that
 direction, and across it by its rank within a slab of about 20 cells.
 Ranking x and y alone kept each lane's diagonal from global placement and
 left the lanes' logic packed at the top of the band.
-Before detailed placement, unassigned cells that stand inside a region
-join it while it stays below 72% full. Cells that global placement left in
-the band must cross a region to leave it, so the legalizer's reach is
-100 um. Legalization then moves many cells, and the wire length grew by
-65% in run-5, which costs timing.
 
-The regions are released before the clock tree is built, once every lane
-cell stands in place, because the lanes' own tree and repair buffers
-belong inside them and the legalizer refuses non-members there.
+The regions are released before detailed placement, once every lane
+cell stands evenly over its region, and each cell is then legalized near
+its place. With the regions kept, the legalizer places a group cell by
+cell, and when one cell finds no site it unplaces the whole group and
+packs it into the corners of its region. In run-9 that left lanes 3 to 10
+and 15 at up to 103% of the area at both ends of their regions and under
+52% in between (``runs/lane_legalization.rst``). Released, the lanes stay
+at about 60% and the legalized wire length is 18% shorter. The lanes'
+clock trees and repair buffers are then free to stand among their cells.
 
 Scan
 ----
