@@ -33,7 +33,12 @@ export ADDITIONAL_LIBS = $(foreach name,$(FAKERAM_NAMES),$(FAKERAM_LIB_DIR)/$(na
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# State machines keep their RTL encoding, and memories are mapped to
+# flip-flops before synthesis, so that each RTL register keeps a flip-flop
+# of its name. One-hot recoding of u_cfg.state and the widened memory of
+# u_rx_align left the rtl check pairing registers wrongly in run-9.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memories.tcl
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Timing corners for every OpenROAD stage
