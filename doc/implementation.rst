@@ -282,19 +282,26 @@ macros' views in both. Signals route on M2 to M7. The stock metrics
 reports are skipped, because with scan_en free they time every path from
 each input without end. The thread count is pinned at 8 through the
 clock tree and at 12 for routing and finishing, which leaves cores for
-sign-off runs beside them. Timing repair at global route is skipped in
-this first pass.
+sign-off runs beside them. Synthesis keeps each state machine's RTL
+encoding (``-nofsm``) and maps memories to flip-flops before it starts
+(``flow/synth_memories.tcl``), so that every RTL register keeps a
+flip-flop of its name for the rtl check.
+
+Timing and slew are repaired again on the global route's parasitics.
+Hold repair there, as after the tree, is bounded by a buffer count
+(0.5% and 1% of the instances), because on a few scan inputs it adds a
+buffer at every iteration without moving the endpoint. After detailed
+routing, ``flow/eco_hold.tcl`` extracts the routed parasitics, repairs hold
+once more with a 5 ps margin with every other cell locked, and routes the
+new buffers' nets.
 
 Before global routing, ``flow/global_route_pre.tcl`` takes the tree's
 non-default rules off its root nets. The router, when its iterations end
 with overflow, drops those rules one net at a time and repeats all its
 iterations for each net, which is why run-5's and run-7's global routing
 did not end. Global routing takes 10 iterations and goes on with any
-overflow that is left. Detailed routing stops after its first iteration,
-and the antenna repair after it is skipped, so that the first pass
-reaches GDS and sign-off with every miss counted. On run-7's tree
-database the first iteration had reached 80% after 70 minutes at 10
-threads. The
+overflow that is left. Detailed routing stops at 30 iterations, and no
+antenna repair follows it, since the kit has no antenna rules. The
 flow gives ``-allow_congestion`` to its first global route only. Its
 incremental route after power recovery then stops on the same overflow,
 and ``repair_antennas`` clears the setting, so ``flow/allow_congestion.tcl``

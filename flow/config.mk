@@ -112,6 +112,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/allow_congestion.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
+# Hold is repaired once more on the routed design's own extraction, and the
+# new buffers' nets are routed.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2
