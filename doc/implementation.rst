@@ -115,7 +115,13 @@ lane's cells are then spread evenly over its region. Along the region's
 long side a cell goes by the area of the cells ahead of it in that
 direction, and across it by its rank within a slab of about 20 cells.
 Ranking x and y alone kept each lane's diagonal from global placement and
-left the lanes' logic packed at the top of the band.
+left the lanes' logic packed at the top of the band. During global
+placement a blockage also covers the top 25 um of the band
+(``LANE_TOP_KEEPOUT``), since the placer otherwise puts the transmit
+builder there, between the replay macros and the lanes' FIFOs, on top of
+the lanes' own cells. Without it the top of lanes 4 to 7 stood at up to
+101% of its area in cells, and that patch held every router marker that
+run-10 could not clear (``runs/second_route.rst``).
 
 The regions are released before detailed placement, once every lane
 cell stands evenly over its region, and each cell is then legalized near

@@ -65,6 +65,9 @@ export CORE_UTILIZATION_BAND = 6
 export MACRO_CHANNEL = 10.8
 export LANE_PITCH = 12.0
 export LANE_DENSITY = 0.60
+# Depth in um of the band's top that global placement keeps free of other
+# logic (flow/global_place_pre.tcl)
+export LANE_TOP_KEEPOUT = 25
 
 # Hub units by instance name pattern, for an optional placement guide at the
 # notch corner. It is off while empty, because its members are mapped into

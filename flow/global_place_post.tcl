@@ -60,6 +60,12 @@ proc spread_cells {insts x_low y_low x_high y_high} {
   }
 }
 
+# Remove the blockage over the band's top
+if {[info exists ::band_top_blockage]} {
+  odb::dbBlockage_destroy $::band_top_blockage
+  unset ::band_top_blockage
+}
+
 # Recreate each region and spread its cells over it
 # Detailed placement then legalizes them and moves other cells out of the
 # region.

@@ -22,3 +22,23 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "regions: [llength $::saved_regions] regions held back from global placement"
+
+# Keep other logic off the top of the lane band
+# Global placement put the transmit builder on the top of lanes 4 and 5
+# in run-9, at 95% to 98% of the area, the one patch that detailed routing
+# could not close in run-10. A blockage over the band's top keeps it out
+# during global placement. The lanes' own cells are spread over their
+# regions afterwards and are not affected, and the blockage goes before
+# legalization.
+set band_top 0
+foreach saved $::saved_regions {
+  foreach box [lindex $saved 2] {
+    set band_top [expr {max($band_top, [lindex $box 3])}]
+  }
+}
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set band_right [expr {([$die xMin] + [$die xMax]) / 2 - ([$core xMin] - [$die xMin])}]
+set band_depth [ord::microns_to_dbu $::env(LANE_TOP_KEEPOUT)]
+set ::band_top_blockage [odb::dbBlockage_create $block [$core xMin] [expr {$band_top - $band_depth}] $band_right $band_top]
+puts [format "regions: top %.2f um of the lane band kept free during global placement" $::env(LANE_TOP_KEEPOUT)]

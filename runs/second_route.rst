@@ -146,14 +146,50 @@ routing, through global routing only:
 The change costs no timing at these stages. The floorplan check and
 ``signoff run --early`` pass on run-11's global placement.
 
+Keep-out at the top of the band (run-12p)
+-----------------------------------------
+
+Run-12p repeats run-11 from its pin placement with a placement blockage
+over the top 25 um of the lane band (``LANE_TOP_KEEPOUT``) during global
+placement only. The lanes' cells are spread over their regions after
+global placement as before, so only the other logic is kept out, and the
+blockage is removed before legalization. The tiles at the top of lanes 4
+to 7 fell from 92% to 101% of their area in cells (run-11) to 61% to 67%;
+the transmit builder's cells moved north-west, to the channel between the
+script and replay macros (x 20 to 30 um, 49% to 66%). Rows of the tile map
+at x 30 to 100 um::
+
+    run-11    100   60  92  98 101  96  86  63
+    run-12p   100   59  66  61  67  67  62  63
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run-11
+     - Run-12p
+   * - Legalized wire length
+     - 853,791 um
+     - 860,540 um
+   * - Setup after the tree's repair
+     - +0.8 ps
+     - +0.1 ps (269 buffers in setup repair, against 127)
+   * - Global routing overflow
+     - 85
+     - 0
+   * - Global routing wire length
+     - 1,209,528 um
+     - 1,170,954 um
+
+The change is in the flow (``flow/global_place_pre.tcl``). Run-12p went no
+further than global routing in this session.
+
 What follows
 ------------
 
-The patch needs room before the router can close it: the transmit
-builder kept out of the lane band (a guide or a partial placement
-blockage at the top of lanes 3 to 7), or the lanes there given more
-height. Such a change is judged at placement by the tile map before the
-next route.
+The next run goes from synthesis to GDS with the keep-out, the synthesis
+change and the hold repair after detailed routing, which run-12p's global
+route makes the first candidate for a converged route.
 
 The hold repair on the routed design (``flow/eco_hold.tcl``) was added
 while run-10 was routing and has not run on run-10.
