@@ -180,9 +180,21 @@ at x 30 to 100 um::
    * - Global routing wire length
      - 1,209,528 um
      - 1,170,954 um
+   * - Slew repair at global route
+     - 880 buffers on 417 nets
+     - 421 buffers on 209 nets
+   * - Setup after repair at global route
+     - +0.2 ps
+     - 0.0 ps
+   * - Hold at global route, 15 ps margin (bound reached)
+     - -17.4 ps
+     - -4.6 ps
+   * - Global route stage
+     - 56 minutes at 4 threads
+     - 24 minutes at 12 threads
 
-The change is in the flow (``flow/global_place_pre.tcl``). Run-12p went no
-further than global routing in this session.
+The change is in the flow (``flow/global_place_pre.tcl``). The floorplan
+check and ``signoff run --early`` pass on run-12p's global placement.
 
 What follows
 ------------
