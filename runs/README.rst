@@ -156,14 +156,15 @@ and macros; utilization is over the L-shaped core (48,476 um2).
    * - run-12p
      - 4151aab (flow 7176616 with the keep-out at the band's top), from
        run-11's pin placement
-     - global route
+     - global route; detailed route stopped after its first iteration
      - +0.1 after the tree's repair (placement parasitics); 0.0 after
        repair at global route
      - 0
      - -34.7 after the tree's repair (bound); -4.6 against the 15 ps
        margin at global route (bound)
      - 0
-     - not run
+     - 38,762 router violations after the first iteration (run-10:
+       47,047), then stopped
      - 24,702 after synthesis
 
 RTL freeze is declared at the RTL of ``4151aab`` after run-7, with the

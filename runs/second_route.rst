@@ -195,6 +195,13 @@ at x 30 to 100 um::
 
 The change is in the flow (``flow/global_place_pre.tcl``). The floorplan
 check and ``signoff run --early`` pass on run-12p's global placement.
+Run-12p's detailed route was started at 8 threads to compare its first
+iteration and stopped after it, to end the session's runs::
+
+    [INFO DRT-0199]   Number of violations = 38762.
+    [INFO DRT-0267] cpu time = 02:32:28, elapsed time = 00:20:06, memory = 33052.97 (MB), peak = 34205.05 (MB)
+
+Run-10 had 47,047 after its first iteration, at 12 threads.
 
 What follows
 ------------
