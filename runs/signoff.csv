@@ -6,8 +6,8 @@ d2dx_port,cell_area_um2,13997.7
 d2dx_port,core_area_um2,65393
 d2dx_port,die_area_um2,67669.9
 d2dx_port,excepted_endpoints,4016
-d2dx_port,exceptions,16
-d2dx_port,hold_slack_ns,-0.333265
+d2dx_port,exceptions,18
+d2dx_port,hold_slack_ns,-0.087749
 d2dx_port,max_delays_ns,0.6
 d2dx_port,period_ns,0.941176
 d2dx_port,power_mw,102.834

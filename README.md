@@ -10,39 +10,43 @@ in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 
 ![Run-9's GDS, routing layers M1 to M7: the lane band in the south-west, the replay and script macros in the north-west, capture in the north-east](runs/layout_final.png)
 
-The design is **not signed off**. Run-9 is the first pass from RTL to GDS:
-scan, the clock trunks, global and detailed routing, and every sign-off
-check in both modes at SS, TT and FF. Its detailed routing stops after two
-iterations, so the layout still has the router's leftover violations, and
-the checks that read the routed layout fail. Each miss stands in
-`signoff/pending` and below.
+The design is **not signed off**. Run-9 is the one pass from RTL to GDS so
+far, and one whole `signoff run` with `--record` has judged it in both
+modes at SS, TT and FF; its detailed routing stopped after two iterations,
+so the checks that read the routed layout fail. Run-10 took run-9's
+placement through the fixes of this round and detailed routing down to
+857 violations, in one dense patch at the top of lanes 4 and 5, but was
+stopped before its database was written. With that patch kept free at
+global placement, run-12p routes globally without overflow; it has not
+been routed in detail. Each miss stands in `signoff/pending` and below.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `signoff run --only
-lock,design,bench,coverage,mutants,goals` on the bench of `24d59f3` (RTL
-of `4151aab`, frozen). Layout and sign-off figures come from run-9, the
-flow of `4af87d5` from synthesis to GDS (`runs/first_route.rst`), judged by
-`signoff run` in groups (timing, layout, decks, logic, gatesim) on its
-final database, and the project's own reports read sign-off's extracted
-parasitics.
+Bench, coverage and mutant figures come from the whole sign-off run of
+run-9 (bench of `24d59f3`, RTL of `4151aab`, frozen). Layout and sign-off
+figures come from run-9, the flow of `4af87d5` from synthesis to GDS
+(`runs/first_route.rst`), judged by `signoff run signoff/d2dx_port.toml -j 3
+--record` with the constraints of `33669d1`, whose figures are in
+`runs/signoff.csv`. The project's own reports read sign-off's extracted
+parasitics of run-9 (session of `24d59f3`). Run-10's and run-11's figures
+are the flow's own (`runs/second_route.rst`, `runs/README.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, weaker direction | at least 32.0 GB/s | 32.0 GB/s | bench `test=workload` |
 | Lane pin to destriped beat | at most 10 core cycles | 8.15 cycles (worst release offset) | bench `test=latency` |
 | Nak to first replayed beat | at most 8 core cycles | 6 cycles (nak at a flit boundary) | bench `test=latency` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | `signoff run --only mutants` on `24d59f3` |
-| Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | `signoff run --only coverage` on `24d59f3` |
-| Cells after synthesis | at most 150,000 (planned about 50,000) | 86,744 at `DESKEW_DEPTH` 6 | run-9 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off mutants |
+| Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | sign-off coverage |
+| Cells after synthesis | at most 150,000 (planned about 50,000) | 86,744 at `DESKEW_DEPTH` 6 (run-11's synthesis: 24,702 um2 against run-9's 24,699) | run-9 |
 | Scan chains | 16 of at most 1,000 flops | 16 of 1,079 to 1,080 | run-9, floorplan check |
 | Utilization over the L-shaped core | 52% | 54.6% after global placement; 56.4% routed (13,998 um2 of cells and 13,343 of macros) | run-9, floorplan check and sign-off placement |
-| Setup slack at SS after the tree | not negative | +0.7 ps after repair, placement parasitics | run-9, flow log |
+| Setup slack after repair at global route | not negative | +1.2 ps (run-10), +0.2 ps (run-11), global-route parasitics at SS | flow logs |
 | Setup slack, extracted | not negative | func: -859 ps SS (1,588 endpoints), -478 ps TT, -222 ps FF | run-9, sign-off slack |
-| Hold slack, extracted | not negative | func: -34 ps SS, -52 ps FF (280 endpoints); shift: -333 ps SS (536 endpoints) | run-9, sign-off slack |
+| Hold slack, extracted | not negative | func: -34 ps SS, -52 ps FF (280 endpoints); shift: -81 ps SS (38 endpoints), -88 ps FF (442); scan_out[0] output hold -79 ps SS | run-9, sign-off slack |
 | Slew and capacitance | Liberty's and the SDC's limits | 5,401 pins over slew, 90 over capacitance at SS | run-9, sign-off electrical |
-| Global routing overflow | none | 103 overflowing tracks after 10 iterations | run-9 |
-| Detailed routing violations | none | 49,268 markers after two iterations | run-9, sign-off routing |
+| Global routing overflow | none | 0 (run-12p: run-11's synthesis, this round's flow); 51 (run-10); 103 (run-9) | flow logs |
+| Detailed routing violations | none | 857 after 13 iterations, stopped (run-9: 49,268 sign-off markers after two); run-12p: 38,762 after the first (run-10: 47,047) | run-10 and run-12p, router logs |
 | LVS | clean | 1,624 shorts | run-9, sign-off lvs |
 | DRC | no class of error beyond a stock block's | 16 of 19 rule items fail (M4.S.2: 2,440 markers) | run-9, sign-off drc |
 | Static IR drop | at most 3% | VSS 3.85%, VDD within the limit, at 102.8 mW | run-9, sign-off ir |
@@ -56,28 +60,34 @@ parasitics.
 
 ## Sign-off of run-9
 
-The checks ran as groups side by side, each in its own folder, on run-9's
-final database, so there is no single verdict line for the run. Modes
-`func` and `shift` were timed at SS, TT and FF. Every failing check stands
+One whole run, `signoff run signoff/d2dx_port.toml -j 3 --record`, on
+run-9's final database with the constraints of `33669d1`, ended with
+`SIGNOFF OPEN d2dx_port (not signed off): 19 passed; open: gatesim, rtl,
+routing, ir, drc, lvs, slack, clocks, electrical`. Every open check stands
 in `signoff/pending` with its figure and cause.
 
 | Check | Verdict | Figure |
 |---|---|---|
-| lock, design, bench, coverage, mutants, goals | pass | bench 34 of 34, mutants 27 of 30 and 19 of 20, on `24d59f3` |
+| lock, design, bench, coverage, mutants, goals | pass | bench 34 of 34, mutants 27 of 30 and 19 of 20 |
 | size, structure, equiv, crossings | pass | final netlist proved equal to the synthesized one; 12 of 12 crossings |
-| rtl | fail | 314 of 314 outputs proved equal to the RTL; 1,428 registers' next states and 8 macro inputs differ |
-| gatesim | fail | 23 of 24 runs pass with the bench of `24d59f3`; the final netlist's `config` run fails on `scan_out` (first judged with the old bench, every run failed at time 0) |
+| rtl | open | 314 of 314 outputs proved equal to the RTL; 1,431 registers' next states and 8 macro inputs differ (cause found in synthesis, below) |
+| gatesim | open | 23 of 24 runs pass; the final netlist's `config` run fails on `scan_out` |
 | placement, macros, grid, power | pass | 102.8 mW on the workload |
-| routing | fail | 49,268 markers |
-| ir | fail | VSS 3.85% |
+| routing | open | 49,268 markers |
+| ir | open | VSS 3.85% |
 | antenna | not applicable | the kit has no antenna rules |
-| lvs | fail | 1,624 shorts |
-| drc | fail | 16 of 19 rule items in the 141 of 704 windows that the deck ran on, mostly M4 to M6 spacing at the top of the lane band |
+| lvs | open | 1,624 shorts |
+| drc | open | 16 of 19 rule items in the sampled windows, mostly M4 to M6 spacing at the top of the lane band |
 | corners, parasitics, sdc, constrained, exceptions | pass | |
-| slack, electrical | fail | as in the table above |
-| clocks | fail | core_clk port skew 63.3 ps against 47.1 ps at one scan port register |
-| rebuilt, levels, faults | not applicable | nothing listed |
-| record | fail | no `runs/signoff.csv` yet |
+| slack, electrical | open | as in the table above |
+| clocks | open | core_clk port skew 63.3 ps against 47.1 ps at one scan port register |
+| record | not applicable | 16 figures written to `runs/signoff.csv` by this run, not compared |
+| rebuilt, frozen, levels, faults | not applicable | nothing listed |
+
+An earlier whole run on the same database with the constraints of
+`bafefbe` ended with `SIGNOFF FAIL`, only because the pending row for the
+record still stood after the file was written; the shift-mode hold miss
+was then -333 ps (536 endpoints) and the tx reset's removal -216 ps.
 
 ## Closed and open
 
@@ -90,97 +100,101 @@ Closed:
   (`make model`; their findings are in the specification).
 - RTL of every unit at full size, with `DESKEW_DEPTH` set to 6.
 - RTL freeze, at the RTL of `4151aab`. No run since has called for an RTL
-  change: run-9's misses come from the unfinished route and the flow, the
-  rtl check's register differences are not yet traced to a cause, and the
-  mutant survivors call for tests. From here an RTL
-  change needs a reason from a report, a review or a failing test. The
-  outline is fixed with it: a die of 319.68 x 211.68 um, and an L-shaped
-  core from (2.16, 2.16) to (157.68, 2.16), (157.68, 108.00),
-  (317.52, 108.00), (317.52, 209.52) and (2.16, 209.52) um, 48,476 um2,
-  which the frozen RTL's 24,699 um2 of cells and macros fill to 50.9% after
-  synthesis (run-7).
+  change: the rtl check's register differences come from synthesis, the
+  routing misses from the placement, and the mutant survivors call for
+  tests. From here an RTL change needs a reason from a report, a review or
+  a failing test. The outline is fixed with it: a die of 319.68 x 211.68
+  um, and an L-shaped core from (2.16, 2.16) to (157.68, 2.16),
+  (157.68, 108.00), (317.52, 108.00), (317.52, 209.52) and (2.16, 209.52)
+  um, 48,476 um2, which the frozen RTL's 24,699 um2 of cells and macros
+  fill to 50.9% after synthesis (run-7).
 - The self-checking bench: 12 runs pass under the sign-off tool, including
   deskew across the full range, each reset alone and at its minimum
   length, lane shift, the far-side cases and equal latency on every lane.
   Coverage is above 90%.
 - Constraints for modes `func` and `shift`, the clock-domain crossings
-  listed for sign-off (the crossings check passed 12 of 12 items on run-9's
-  final netlist, chains and lockup latches included), and the floorplan
-  check.
+  listed for sign-off (12 of 12 items on run-9's final netlist, chains and
+  lockup latches included), and the floorplan check. In shift mode the
+  tester holds the four resets high, and the D inputs of the crossing
+  registers are untimed, since scan_en selects SI there and the scan flop's
+  Liberty times D with arcs that have no condition on SE. That false path
+  lies inside scan_clk; the scan shift simulation, which flushes every chain
+  through those registers, is its testbench evidence. With it, run-9's
+  shift-mode hold misses fell from 536 endpoints (-333 ps) to 38 (-81 ps)
+  and the removal misses on the reset synchronizers went.
 - Scan: flop swap after the floorplan and 16 chains stitched by location
   with lockup latches; the scan shift simulation flushes all 16 chains of
   the stitched netlist.
 - Clock trunks for core_clk, cfg_clk and tx_clk, with a buffer at every
-  macro clock pin (`runs/clock_trunk.rst`). cfg_clk now arrives level with
-  core_clk, and the hold buffers after the tree fell from about 10,800 to
-  5,039.
+  macro clock pin (`runs/clock_trunk.rst`).
 - The project's own checks, each seen to fail on a bad input: the Gray bus
   report, the clock tree report, the SLVT share, the four-state simulation
   and the scan shift simulation (`make signoff` runs them after `signoff`).
-- The hand-off views target, `make handoff` (abstract LEF, Liberty timing
-  models and SPEF at SS and FF, netlist, GDS and the mode SDCs). On run-9's
-  routed database it wrote every view in 10 minutes. The views carry
-  run-9's misses and are not for integration yet. The kit has one set of
-  RC rules, so the two SPEF files differ only in their date line.
-- A first pass to GDS (run-9, `runs/first_route.rst`). Spreading each
-  lane's cells evenly over its region took global routing overflow from
-  1,757 to 103 tracks. Scan ports get a buffer at stitching, and hold
-  repair after the tree is bounded, since it kept adding buffers on a scan
-  input it could not mend.
+- The hand-off views target, `make handoff`. On run-9's routed database it
+  wrote every view in 10 minutes. The views carry run-9's misses and are
+  not for integration yet.
+- A first pass to GDS (run-9, `runs/first_route.rst`) and one whole
+  sign-off run of it with `runs/signoff.csv` recorded.
+- Lane legalization (`runs/lane_legalization.rst`). The legalizer packed
+  lanes 3 to 10 and 15 into the corners of their regions, which put run-9's
+  router markers at both ends of those lanes. The regions are now released
+  before legalization, the lanes stay at about 60% of their area, and the
+  legalized wire length fell from 1,019,281 to 835,452 um. Global placement
+  keeps other logic off the band's top (run-12p: no global routing
+  overflow).
+- Repair at global route (run-10, `runs/second_route.rst`): slew repair and
+  setup repair on the global route's parasitics, with hold repair bounded
+  as after the tree. Global routing overflow fell to 51 tracks and the wire
+  length by 21%.
 
 Open:
 
-- Detailed routing. Run-9's route stops after two iterations (101,042
-  violations after the first, 54,155 after the second, 52 minutes and a
-  43 GB peak at 12 threads), so routing, DRC and LVS fail and the
-  extracted timing runs through lengthened nets. 89% of the router's
-  markers lie in the lane band, which holds three quarters of the cell
-  area at 63.8% of its free area and 14.6 signal pins per um2, against
-  15% to 26% and 3.5 to 5.3 pins per um2 in the rest of the core, while
-  the global route left only 46 overflowing tracks there. Routing to
-  convergence and a lower density in the lane band come next.
-- Timing after routing. The flow does not repair timing or slew after
-  global routing in this pass. Setup at SS is -859 ps (1,588 endpoints),
-  and 5,401 pins break the slew limit. In shift mode, hold misses by up to
-  333 ps on the Gray synchronizers' D inputs and on the tx reset's
-  removal, since the flow repairs hold in func mode only. The scan flop's
-  Liberty also times hold on D with one arc that has no condition on SE,
-  so D is timed in shift mode although SE selects SI there.
-- Hold on the scan inputs into the first flop of each chain (-50.9 ps
-  after repair in the flow; sign-off's worst in func mode is -41.5 ps at
-  TT from scan_in[3]). The port delays count from the mean core_clk
-  register arrival, while cfg_clk reaches the first flops of the chains
-  that start in cfg_clk about 116 ps later, and chain 3's first flop sits
-  63 ps after the mean. The flow's hold repair does not mend these paths.
-- The rtl check. All 314 outputs are proved equal to the RTL, but 1,428
-  registers' next states and 8 macro inputs differ, and 440 RTL registers
-  have no partner in the netlist. 330 flops already come out of synthesis
-  without a register name, so the cause lies in synthesis, not in the
-  flow's later steps. Not yet studied further.
-- The bench on netlists. Every gate-level run of run-9 first failed at
-  time 0 on the bench's AXI-in-reset check, which judged the outputs
-  before the reset had acted. With the check waiting for the reset, 23 of
-  24 runs pass on both netlists (`signoff run --only gatesim`, bench of
-  `24d59f3`). The final netlist's `config` run still fails, because it
-  expects `scan_out` at 0 in scan mode, which the stitched chains do not
-  give.
-- Static IR drop on VSS is 3.85% against 3% at 102.8 mW.
-- The north-west's share of the overflow, over the replay macros, where
-  the west pair's read data crosses the east pair on M6 alone. This is a
-  floorplan matter (`runs/first_route.rst`).
+- Detailed routing. Run-10's router reached 857 violations after 13
+  iterations (run-9: 54,155 after two), and every marker of its report
+  after iteration 10 lies at the top of lanes 4 and 5 (x 50 to 60 um, y 94
+  to 120 um), below the west replay macros, where global placement puts
+  the transmit builder's cells on the lanes' own and the tiles stand at 95%
+  to 98% of their area. There the router worked on one core at up to 15
+  minutes an iteration, so run-10 was stopped before its database was
+  written. A blockage over the top 25 um of the band during global
+  placement now keeps the builder out: in run-12p the patch's tiles fell
+  from up to 101% to at most 67% (`scripts/zone_density.py --tiles`) and
+  global routing ended with no overflow, but no detailed route has been
+  made with it yet.
+- Timing after routing, measured on run-9 only: setup -859 ps at SS and
+  5,401 slew misses on its unfinished route. Run-10 met setup after repair
+  at global route (+1.2 ps). Hold after the tree and at global route stops
+  at the buffer bound on scan inputs that the repair cannot mend (the first
+  flops of chains behind scan_in), so real misses remain (280 at FF in
+  run-9, mostly the script macros' write data). `flow/eco_hold.tcl`, now
+  run after detailed routing, repaired all 406 hold endpoints of run-9's
+  routed database in a trial with 585 buffers; it has not yet run inside a
+  complete flow. Shift-mode hold still misses on 38 scan paths at SS and
+  on two scan_out ports, where the chain's last flop in a lane is clocked
+  about 280 ps before the mean scan_clk arrival.
+- The rtl check. Yosys recoded u_cfg.state one-hot, widened the memory
+  u_rx_align.count and moved two address registers into memory read ports,
+  so the check paired registers wrongly. Synthesis now keeps FSM encodings
+  and maps memories first (`7176616`): the check on that synthesized
+  netlist proves 17,415 of 17,468 next states and finds no difference in
+  64 random runs for the other 53, and run-11 took it through global
+  routing at +0.2 ps of setup. No layout has been built from it yet, so the
+  row stays pending.
+- The bench on netlists: the final netlist's `config` run expects
+  `scan_out` at 0 in scan mode, which only the RTL gives.
+- Static IR drop on VSS is 3.85% against 3% at 102.8 mW (run-9), at the
+  top of the lane band (80.5, 114.5 um).
 - core_clk's insertion (561.5 ps) and skew (118.1 ps) at SS against 350
-  and 80 ps, extracted (run-9). The 190 um run from the north pin to the
-  middle of the sinks cost about 180 ps in run-7's estimate. cfg_clk's
-  insertion is 513.3 ps,
-  since it is balanced with core_clk.
-- Gray bus arrival spread at SS, extracted: 5 of 64 buses are over
-  120 ps, worst 283.8 ps on lane 4's receive read pointer (run-9). Every
-  bus meets the 600 ps launch bound, and all pass at FF. The spread comes
-  from the bits' data delays (144.5 to 426.3 ps on that bus, with equal
-  clock latencies), which points at long nets of the unfinished route.
+  and 80 ps, and cfg_clk's insertion (513.3 ps), extracted (run-9).
+- Gray bus arrival spread at SS: 5 of 64 buses over 120 ps (run-9), from
+  the bits' data delays on the unfinished route.
+- core_clk port skew: the first flop of chain 3 is clocked 63 ps after the
+  mean of the core_clk port registers (47.1 ps allowed).
 - Utilization over the L-shaped core is 56.4% routed, within the 52% +- 6
   band but above 52%.
-- Scan chains are 1,079 to 1,080 flops against 1,000 (`signoff/pending`).
+- Scan chains are 1,079 to 1,080 flops against 1,000 (`signoff/pending`):
+  the RTL's 17,277 scan flops and the plan's 16 scan ports cannot meet the
+  limit.
 - Three mutants survive (27 of 30 caught, bar 26), and one in the
   control draw (19 of 20, bar 14). Each has a test aimed at it that it
   still passes:
@@ -203,6 +217,9 @@ Open:
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0 and of lane 11.
+- `make signoff` has not been run end to end from a clean checkout; its
+  stages have each run (run-9, and this round's runs from legalization
+  and from synthesis).
 
 ## Using the repository
 
