@@ -180,12 +180,19 @@ Power grid
      - 1.6 um wide, 21.6 um pitch; the block's supply pins
 
 Vias from M6 to M7 use a cut pitch of 0.078 um and from M8 to M9 0.114 um,
-to keep the cut spacing rules. The grid stays out of the notch. Static IR
-drop is held to 3% per rail at SS with 4, 2.5 and 1.5 mW for each 256x128,
-256x64 and 256x32 macro. Those figures are each macro's whole power, so
-the flow and sign-off read run-time copies of the fakeram Liberty files
-with their power groups removed (``scripts/make_fakeram_libs.py``, into
-``build/fakeram``). IR drop has not been analysed yet.
+to keep the cut spacing rules. The grid stays out of the notch.
+
+The macro grids' halo is half a row smaller than the rows' halo. Macros
+stand on the 2.16 um grid, so the rail on the lower edge of the rows' halo
+is always a VSS rail, and pdngen leaves out every M2 to M5 stack that
+touches a halo. With equal halos, run-9 lost 38 stacks on those rails and
+its sign-off read 3.85% of drop on VSS against 1.94% on VDD.
+
+Static IR drop is held to 3% per rail at SS with 4, 2.5 and 1.5 mW for each
+256x128, 256x64 and 256x32 macro. Those figures are each macro's whole
+power, so the flow and sign-off read run-time copies of the fakeram Liberty
+files with their power groups removed (``scripts/make_fakeram_libs.py``,
+into ``build/fakeram``).
 
 Clocking
 --------

@@ -46,7 +46,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters [$master getName]
   }
 }
-set halo $::env(MACRO_ROWS_HALO_X)
+# Keep this halo half a row inside the rows' halo. Macros stand on the
+# 2.16 um grid, eight rows, and rows stop 2.16 um below them, so the rail on
+# the halo's lower edge is always VSS, and pdngen drops every M2 to M5 stack
+# whose via touches a halo. Run-9 lost 38 VSS stacks that way, leaving up to
+# 49 um of rail without one, and read 3.85% of drop on VSS against 1.94% on VDD.
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set halo_x [expr {$::env(MACRO_ROWS_HALO_X) - $row_height / 2}]
+set halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - $row_height / 2}]
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $halo $halo $halo $halo] -grid_over_boundary
+  -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M5}
