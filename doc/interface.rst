@@ -106,7 +106,8 @@ Ports
      - in, out
      - 16 each
      - scan_clk
-     - Scan chains, stitched after synthesis; ``scan_out`` is 0 in the RTL
+     - Scan chains, stitched after synthesis. ``scan_out`` is described
+       below the table.
 
 The AXI4-Lite signals are ``awaddr[15:0]``, ``awvalid``, ``awready``,
 ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``, ``bresp[1:0]``,
@@ -120,6 +121,13 @@ Lane word timing. ``rx_data`` and ``rx_valid`` of lane k are sampled on the
 rising edge of ``rx_clk[k]``. ``tx_data`` and ``tx_valid`` change on the
 rising edge of ``tx_clk``. An idle transmit word has ``tx_valid`` low and
 data zero.
+
+Scan outputs. ``scan_out`` is 0 in the RTL and in the synthesized netlist.
+After scan insertion, ``scan_out[k]`` is driven by the last flop of chain k.
+It is never unknown once reset has acted, except where a chain ends in a
+data flop without reset, which is defined only after the logic first loads
+it. The value is meaningful only in shift, with ``scan_mode`` and
+``scan_en`` high.
 
 AXI4-Lite behaviour
 -------------------
