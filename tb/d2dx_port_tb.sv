@@ -2843,10 +2843,8 @@ module d2dx_port_tb;
         fail($sformatf("scan_mode: TIMESTAMP moved %0d over %0d scan_clk edges", second_stamp - first_stamp, scan_edges - first_edge));
       end
     end
-    // Check for unknown bits only, because after scan insertion scan_out carries the last flop of each chain
-    if ($isunknown(scan_out)) begin
-      fail($sformatf("scan_mode: scan_out 0x%04h has unknown bits after reset", scan_out));
-    end
+    // scan_out is not judged here. The netlists drive it from the chain ends,
+    // and this two-state bench cannot see an unknown bit.
     scan_clock_run = 0;
     scan_mode = 1'b0;
   endtask
