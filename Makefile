@@ -51,15 +51,8 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
-# detailed routing with the func hold repair, the shift hold repair, then the rest
 route: cts
-	$(ORFS_LATE) $(RESULTS)/5_2_route.odb
-	$(MAKE) $(RESULTS)/5_2_shift_eco.done
 	$(ORFS_LATE) route
-
-$(RESULTS)/5_2_shift_eco.done: $(RESULTS)/5_2_route.odb flow/eco_shift_hold.tcl constraints/shift.sdc
-	$(ORFS_LATE) run RUN_SCRIPT=$(ROOT)/flow/eco_shift_hold.tcl RUN_LOG_NAME_STEM=5_2_shift_eco
-	touch $@
 
 final: route
 	$(ORFS_LATE) finish

@@ -306,13 +306,7 @@ Hold repair there, as after the tree, is bounded by a buffer count
 buffer at every iteration without moving the endpoint. After detailed
 routing, ``flow/eco_hold.tcl`` extracts the routed parasitics, repairs hold
 once more with a 5 ps margin with every other cell locked, and routes the
-new buffers' nets. The flow times only the func mode, with scan_en free,
-so a stage of its own, ``flow/eco_shift_hold.tcl``, then reads the shift
-constraints on the routed database and repairs hold on the scan paths and
-the tester's ports in the same way. That session takes the hold checks off
-the scan flops' D pins and the SRAM inputs, because it cannot see what a
-buffer there would cost the func mode. The make target ``route`` runs it
-between detailed routing and fill.
+new buffers' nets.
 
 Before global routing, ``flow/global_route_pre.tcl`` takes the tree's
 non-default rules off its root nets. The router, when its iterations end

@@ -118,9 +118,6 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # Hold is repaired once more on the routed design's own extraction, and the
 # new buffers' nets are routed.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco_hold.tcl
-# Shift hold is repaired on the routed design by flow/eco_shift_hold.tcl, a
-# stage of its own that the make target route runs after detailed routing.
-export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/shift.sdc
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MIN_CLK_ROUTING_LAYER = M4
 export MIN_ROUTING_LAYER = M2
