@@ -200,8 +200,7 @@ Clocking
    * - core_clk
      - North edge
      - Hub, lanes' core side, memories
-     - Trunk from the north edge on upper metal; 80 ps skew, 350 ps
-       insertion
+     - Tree from the north edge; 80 ps skew, 350 ps insertion
    * - cfg_clk
      - North edge
      - Configuration block
@@ -214,35 +213,44 @@ Clocking
    * - tx_clk
      - Notch corner
      - Every lane's FIFO read side and output register
-     - Trunk along both arms of the lane band; 350 ps insertion
+     - Tree from the notch's foot over the lane band; 350 ps insertion
 
 A clock mux at each of the 19 roots selects scan_clk in shift mode. The
 tree hooks (``flow/cts_pre.tcl`` and ``flow/cts_post.tcl``) build the
-trees as follows.
+core_clk, cfg_clk and tx_clk trees themselves, and the stock tree builder
+builds only the 16 lane trees.
 
 * Each mux stands just inside its pin and drives one buffer beside it. The
   stock tree builder moves a cell that drives a tree to the middle of its
   loads, which in run-5 put the core_clk mux 120 um south of its pin behind
-  an unbuffered wire (200 ps before the first tree buffer at SS).
-* core_clk has its own trunk. From the north pin a repeater leads to the
-  middle of the sinks, and from there the sinks are halved at their median
-  five times, each group across its longer side, with a BUFx12f at the
-  centre of every half. The 32 taps at the bottom each hold
-  about 357 sinks, so the stock tree builder gives every tap a tree of the
-  same depth. It is run on the tap nets only (``-clk_nets``).
-* cfg_clk is delayed by a chain of twelve BUFx4f beside its mux, then split
-  into two taps. Its 255 sinks alone would be clocked about 100 ps before
-  core_clk's, and the chain makes up that difference (cts-b).
-* tx_clk has a trunk from the notch's foot with four taps, two levels of
-  the same halving, which follows both arms of the lane band.
+  an unbuffered wire (200 ps before the first tree buffer at SS). The
+  three tree muxes are swapped from RVT to SLVT.
+* The core_clk tree runs from the pin's buffer through a repeater to the
+  middle of the sinks. From there the sinks are split into four groups of
+  equal count, each of those into four, those into four again and those
+  into eight, each cut at the median across the group's longer side, with
+  a buffer at the centre of every group. Each of the 512 leaf buffers
+  drives about 22 registers, and every register is seven buffers behind
+  the mux.
+* cfg_clk has the same kind of tree with levels of four and four, behind
+  a chain of ten BUFx4f beside its mux that puts its registers among
+  core_clk's. The chain is SLVT like the trees. An LVT chain matched at SS
+  ran ahead of core_clk at FF, because cells speed up more than the
+  tree's wires.
+* tx_clk has the same kind of tree from the notch's foot, with levels of
+  four and eight.
 * rx_clk[k] gets one stock tree below its lane's mux.
+* Every tree cell of the three hand-built trees is SLVT. At SS an SLVT
+  buffer was about a fifth faster than the LVT one on the same net, and the
+  trees are about 700 cells, well inside the SLVT share.
 * Every macro clock pin has a buffer of its own beside the pin, because a
   pin loads 25 fF and one tree buffer on a stack of three capture macros
   delivered their clock 190 ps late (cts-a). The replay macros' buffers
-  join their nearest core_clk tap after the tree is built, so those macros
-  are clocked slightly ahead of the registers around them. A capture or
-  script bank's buffers hang on one driver beside the bank's clock gate,
-  and the gate itself joins its tap after the tree is built.
+  hang on the nearest tree buffer two levels above the leaves. A capture
+  or script bank's buffers hang on one driver beside the bank's clock
+  gate. Gate, driver and pin buffer take 110 to 150 ps at SS, so each gate
+  is fed from the repeater, through one buffer beside the repeater and one
+  beside the gate.
 * Tree wires are estimated with M5's resistance, and clock nets route on
   M4 to M7.
 * After the tree, the constraints are read again, so that port budgets
@@ -253,15 +261,10 @@ trees as follows.
   kept adding one at each iteration on scan inputs into cfg_clk flops that
   it could not mend.
 
-On run-5's placement, before repair, at SS with the platform's clock wire
-estimate, the trunk took core_clk's registers from 505 to 706 ps of latency
-(stock tree) to 466 to 575 ps, with nine in ten between 460 and 520 ps.
-cfg_clk's registers moved from 212 to 272 ps to 462 to 527 ps, against
-core_clk's mean of about 490 ps. tx_clk reached 302 to 354 ps. At FF the
-hold misses before repair fell from 3,072 endpoints (TNS -189 ns) to 1,076
-(TNS -36 ns). The worst of those are the scan inputs, which reach their
-first flop with no delay while the flop's clock is 400 ps late, and take a
-chain of hold buffers each.
+The earlier trunk, halved five times to 32 taps with a stock tree below
+each, put twelve buffers between the core_clk mux and a register, and the
+clock gates' taps got a register tree one level deeper than the rest
+(``runs/clock_insertion.rst``).
 
 Timing margins
 --------------

@@ -94,8 +94,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 0
 
 # Clock tree
-# The hooks root the trees, hold the SRAM clock pins out of the tree and
-# repair timing once the constraints have been read again with the tree.
+# The hooks build the core_clk, cfg_clk and tx_clk trees themselves, leave
+# the lane trees to the tree builder (CTS_BUF_LIST serves those only) and
+# repair timing once the constraints have been read again with the trees.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

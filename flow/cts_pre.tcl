@@ -6,7 +6,6 @@ set core [$block getCoreArea]
 set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set margin [expr {[$core xMin] - [$die xMin]}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Estimate clock wires on M5
 # The platform's clock estimate assumes 51 ohm/um. The tree is routed on M4
@@ -23,7 +22,7 @@ proc place_clock_cell {inst x y} {
 # The muxes stand just inside their pins. The tree builder moves a clock
 # cell that drives a tree to the middle of its loads (the core_clk mux went
 # 120 um south in run-5, behind an unbuffered wire from the pin), so each
-# mux below drives one trunk buffer beside it and the trees start there.
+# mux below drives one buffer beside it and the trees start there.
 set core_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
 set root_x [[$core_pin getBBox] xMin]
 set root_y [expr {[$core yMax] - 4 * $row_height}]
@@ -34,6 +33,16 @@ set tx_y [expr {[$core yMin] + 4 * $row_height}]
 place_clock_cell [$block findInst u_core_clk_mux.u_cell] $root_x $root_y
 place_clock_cell [$block findInst u_cfg_clk_mux.u_cell] $cfg_x $root_y
 place_clock_cell [$block findInst u_tx_clk_mux.u_cell] $tx_x $tx_y
+
+# Swap the three tree muxes to SLVT
+# The RTL instantiates the RVT AO22x2, which took 41 ps at SS in run-13's
+# tree, a tenth of core_clk's insertion. The SLVT cell has the same
+# footprint and pins.
+foreach mux {u_core_clk_mux.u_cell u_cfg_clk_mux.u_cell u_tx_clk_mux.u_cell} {
+  set inst [$block findInst $mux]
+  set master [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $master _SL]]
+}
 
 # Release any lane region left
 # The lanes' clock trees and repair buffers belong inside the regions,
@@ -48,12 +57,15 @@ foreach region [$block getRegions] {
 }
 puts "cts: lane regions released"
 
-# Trunk cells
-set ::trunk_cells {}
-set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set ::drive_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set ::pin_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# Tree cells
+# The trees are SLVT, whose buffers were about a fifth faster than LVT at
+# SS on the same nets (cts-t1 against run-13's tree). They are about 700
+# cells, well inside the SLVT share.
+set ::tree_cells {}
+set ::drive_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set ::leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set ::pin_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -97,7 +109,7 @@ proc clock_buffer {name master x y input} {
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
-  lappend ::trunk_cells $name
+  lappend ::tree_cells $name
   return $output
 }
 
@@ -113,50 +125,84 @@ proc centre {sinks} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Build a trunk by halving the sinks at their median, level by level
-# Each half gets a buffer at its centre, so every tap below the trunk has
-# the same number of buffers above it and the same number of sinks below
-# it, and the tree builder then gives every tap a tree of the same depth.
-proc build_trunk {name sinks levels input} {
-  lassign [centre $sinks] x y
-  set output [clock_buffer $name $::trunk_master $x $y $input]
-  if {$levels == 0} {
-    foreach sink $sinks {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $output
-      dict set ::tap_of [[$iterm getInst] getName] [$output getName]
-    }
-    lappend ::tap_nets $output
-    lappend ::taps [list [$output getName] $x $y]
-    return
+# Split sinks into a power of two of groups of equal count
+# Each cut is at the median across the group's longer side.
+proc split_sinks {sinks parts} {
+  if {$parts == 1} {
+    return [list $sinks]
   }
   set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  build_trunk ${name}_0 [lrange $sorted 0 [expr {$half - 1}]] [expr {$levels - 1}] $output
-  build_trunk ${name}_1 [lrange $sorted $half end] [expr {$levels - 1}] $output
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+    [split_sinks [lrange $sorted $half end] [expr {$parts / 2}]]]
 }
 
-# Collect a clock's sinks from its mux output
+# Build a tree with a buffer at the centre of every group
+# Each level splits its group into the next fanout's count of groups of
+# equal count, so every sink has the same number of buffers above it and
+# every leaf buffer about the same load. Masters go by level, root first.
+# The levels are recorded so that macro clocks can join the tree above
+# the leaves.
+proc build_tree {name sinks fanouts masters input {level 0}} {
+  lassign [centre $sinks] x y
+  set master [[ord::get_db] findMaster [lindex $masters $level]]
+  set output [clock_buffer $name $master $x $y $input]
+  dict lappend ::tree_levels $level [list $output $x $y]
+  if {$level == [llength $fanouts]} {
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    return
+  }
+  set index 0
+  foreach group [split_sinks $sinks [lindex $fanouts $level]] {
+    build_tree ${name}_$index $group $fanouts $masters $output [expr {$level + 1}]
+    incr index
+  }
+}
+
+# Return the net of the nearest tree buffer of a level
+proc nearest_branch {level x y} {
+  set best ""
+  set best_distance inf
+  foreach branch [dict get $::tree_levels $level] {
+    lassign $branch net branch_x branch_y
+    set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Collect a clock's sinks from its mux output, clock gates apart
 proc mux_sinks {mux} {
   set net [[[ord::get_db_block] findInst $mux] findITerm Y]
   set net [$net getNet]
   set sinks {}
+  set gates {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    lappend sinks [list $iterm $x $y]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [list $iterm $x $y]
+    } else {
+      lappend sinks [list $iterm $x $y]
+    }
   }
-  return [list $net $sinks]
+  return [list $sinks $gates]
 }
 
-# Drive a clock's trunk from its mux through a buffer beside the mux
-proc trunk_root {mux name} {
+# Drive a clock's tree from its mux through a buffer beside the mux
+proc tree_drive {mux name} {
   set inst [[ord::get_db_block] findInst $mux]
   lassign [$inst getLocation] x y
   set net [[$inst findITerm Y] getNet]
@@ -168,17 +214,12 @@ proc trunk_root {mux name} {
   return [clock_buffer $name $::drive_master $x [expr {$y - [ord::microns_to_dbu 1.08]}] $net]
 }
 
-set ::tap_nets {}
-set ::taps {}
-set ::tap_of [dict create]
-
 # Give every macro clock pin its own buffer beside the pin
 # A macro clock pin loads 25 fF, and in the first trial one tree buffer
 # drove three capture macros of a stack, whose clock then arrived 190 ps
-# after it. The pin buffers stay out of the tree builder's reach. The
-# replay macros' buffers join a core_clk tap once the tree is built, and a
-# bank's buffers hang on one driver beside the bank's clock gate.
-set ::held_clock_pins {}
+# after it. A bank's buffers hang on one driver beside the bank's clock
+# gate. The replay macros' buffers join the core_clk tree once it is built.
+set replay_buffers {}
 set bank_drivers [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -201,84 +242,99 @@ foreach inst [$block getInsts] {
   if {$gate eq ""} {
     $iterm disconnect
     $iterm connect [clock_buffer $name $::pin_master $x $y ""]
-    lappend ::held_clock_pins [list $name $x $y]
+    lappend replay_buffers [list $name $x $y]
     continue
   }
   set gate_name [$gate getName]
   if {![dict exists $bank_drivers $gate_name]} {
     lassign [$gate getLocation] gate_x gate_y
-    dict set bank_drivers $gate_name [clock_buffer ${gate_name}_drive $::trunk_master \
+    dict set bank_drivers $gate_name [clock_buffer ${gate_name}_drive $::leaf_master \
       $gate_x [expr {$gate_y - [ord::microns_to_dbu 1.08]}] [[$gate findITerm GCLK] getNet]]
   }
   $iterm disconnect
   $iterm connect [clock_buffer $name $::pin_master $x $y [dict get $bank_drivers $gate_name]]
 }
-puts "cts: [llength $::trunk_cells] macro clock buffers"
+puts "cts: [llength $::tree_cells] macro clock buffers"
 
-# Build the core_clk trunk from the north pin
-# Thirty-two taps of about 357 sinks each. A repeater halfway to the trunk's
-# first branch keeps the 190 um run from the pin sharp.
-lassign [mux_sinks u_core_clk_mux.u_cell] core_net core_sinks
-set core_levels 5
-set core_drive [trunk_root u_core_clk_mux.u_cell core_clk_trunk_drive]
+# Build the core_clk tree from the north pin
+# A repeater halfway to the middle of the sinks keeps the 190 um run from
+# the pin sharp. Levels of four, four, four and eight then give 512 leaf
+# buffers of about 22 registers each, seven buffers behind the mux. Levels
+# of four, eight and sixteen (cts-t1) left nets of 150 to 205 um in the
+# sparse north, whose registers came last.
+set ::tree_levels [dict create]
+lassign [mux_sinks u_core_clk_mux.u_cell] core_sinks core_gates
+set core_drive [tree_drive u_core_clk_mux.u_cell core_clk_drive]
 lassign [centre $core_sinks] centre_x centre_y
 lassign [[$block findInst u_core_clk_mux.u_cell] getLocation] mux_x mux_y
-set core_repeat [clock_buffer core_clk_trunk_repeat $::drive_master \
-  [expr {($mux_x + $centre_x) / 2}] [expr {($mux_y + $centre_y) / 2}] $core_drive]
-build_trunk core_clk_trunk $core_sinks $core_levels $core_repeat
+set repeat_x [expr {($mux_x + $centre_x) / 2}]
+set repeat_y [expr {($mux_y + $centre_y) / 2}]
+set core_repeat [clock_buffer core_clk_repeat $::drive_master $repeat_x $repeat_y $core_drive]
+set core_fanouts {4 4 4 8}
+set core_masters {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+build_tree core_clk_tree $core_sinks $core_fanouts $core_masters $core_repeat
+set leaf_level [llength $core_fanouts]
 
-# Delay cfg_clk to meet core_clk
-# cfg_clk has 255 sinks against core_clk's 11,411, so its own tree is
-# shorter by the core trunk's depth. A chain of small buffers beside the
-# mux makes up the difference (stages from the trial on run-5's placement).
-lassign [mux_sinks u_cfg_clk_mux.u_cell] cfg_net cfg_sinks
-set cfg_stages 12
-set cfg_chain [trunk_root u_cfg_clk_mux.u_cell cfg_clk_trunk_drive]
+# Hang each replay macro buffer two levels above the leaves
+# The pin buffer stands in for the two levels below, so the macro is
+# clocked with the registers around it.
+foreach entry $replay_buffers {
+  lassign $entry name x y
+  set net [nearest_branch [expr {$leaf_level - 2}] $x $y]
+  [[$block findInst $name] findITerm A] connect $net
+  puts [format "cts: %-36s clock on %s" $name [$net getName]]
+}
+
+# Feed the bank clock gates from the repeater
+# Gate, bank driver and pin buffer take 110 to 150 ps at SS, four tree
+# levels, so a gate on a leaf net would clock its macros far behind the
+# registers. Each gate gets a buffer beside the repeater and one beside
+# the gate, so that the long run between them stays off the tree's nets.
+set feed_offset 1
+foreach entry $core_gates {
+  lassign $entry iterm x y
+  set gate_name [[$iterm getInst] getName]
+  set feed [clock_buffer ${gate_name}_feed $::leaf_master $repeat_x \
+    [expr {$repeat_y + $feed_offset * [ord::microns_to_dbu 1.08]}] $core_repeat]
+  $iterm disconnect
+  $iterm connect [clock_buffer ${gate_name}_local $::leaf_master $x [expr {$y + [ord::microns_to_dbu 1.08]}] $feed]
+  incr feed_offset
+  puts [format "cts: %-36s clock from %s" $gate_name [$feed getName]]
+}
+puts "cts: core_clk tree of [llength [dict get $::tree_levels $leaf_level]] leaves, [llength $core_sinks] sinks"
+
+# Build the cfg_clk tree and delay it to meet core_clk
+# cfg_clk has 255 sinks against core_clk's 11,400, so its tree is two
+# levels shallower and its pin nearer its sinks. A chain of small buffers
+# beside the mux makes up the difference. The chain is SLVT like the trees:
+# seven LVT stages matched core_clk at SS but ran 35 ps ahead of it at FF
+# (cts-t2), where cells speed up more than the tree's wires, and the worst
+# hold miss was then a cfg_clk to core_clk path.
+set ::tree_levels [dict create]
+lassign [mux_sinks u_cfg_clk_mux.u_cell] cfg_sinks cfg_gates
+set cfg_stages 10
+set cfg_chain [tree_drive u_cfg_clk_mux.u_cell cfg_clk_drive]
 lassign [[$block findInst u_cfg_clk_mux.u_cell] getLocation] cfg_mux_x cfg_mux_y
 for {set stage 0} {$stage < $cfg_stages} {incr stage} {
   set cfg_chain [clock_buffer cfg_clk_delay_$stage $::delay_master \
     [expr {$cfg_mux_x + ($stage + 1) * [ord::microns_to_dbu 1.08]}] [expr {$cfg_mux_y - [ord::microns_to_dbu 1.08]}] $cfg_chain]
 }
-build_trunk cfg_clk_trunk $cfg_sinks 1 $cfg_chain
+build_tree cfg_clk_tree [concat $cfg_sinks $cfg_gates] {4 4} {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} $cfg_chain
+puts "cts: cfg_clk tree of [llength [dict get $::tree_levels 2]] leaves, [llength $cfg_sinks] sinks"
 
-# Build the tx_clk trunk from the notch corner
-# Its four taps split the lane band's FIFO read sides along both arms.
-lassign [mux_sinks u_tx_clk_mux.u_cell] tx_net tx_sinks
-set tx_drive [trunk_root u_tx_clk_mux.u_cell tx_clk_trunk_drive]
-build_trunk tx_clk_trunk $tx_sinks 2 $tx_drive
-puts "cts: [llength $::trunk_cells] trunk buffers, [llength $::tap_nets] taps"
-foreach tap $::taps {
-  lassign $tap name x y
-  puts [format "cts: tap %-36s at (%.1f %.1f) %d sinks" $name [expr {$x / $dbu}] [expr {$y / $dbu}] \
-    [expr {[llength [[$block findNet $name] getITerms]] - 1}]]
-}
-
-# Note each replay macro clock buffer's nearest core_clk tap
-set ::held_pins {}
-foreach entry $::held_clock_pins {
-  lassign $entry name pin_x pin_y
-  set best ""
-  set best_distance inf
-  foreach tap $::taps {
-    lassign $tap tap_name x y
-    if {![string match "core_clk*" $tap_name]} {
-      continue
-    }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $tap_name
-      set best_distance $distance
-    }
-  }
-  lappend ::held_pins [list $name $best]
-}
-puts "cts: [llength $::held_pins] replay macro clock buffers held out of the tree"
+# Build the tx_clk tree from the notch corner
+set ::tree_levels [dict create]
+lassign [mux_sinks u_tx_clk_mux.u_cell] tx_sinks tx_gates
+set tx_drive [tree_drive u_tx_clk_mux.u_cell tx_clk_drive]
+build_tree tx_clk_tree [concat $tx_sinks $tx_gates] {4 8} {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} $tx_drive
+puts "cts: tx_clk tree of [llength [dict get $::tree_levels 2]] leaves, [llength $tx_sinks] sinks"
+puts "cts: [llength $::tree_cells] buffers built"
 
 # Connect the new cells to the supplies
 global_connect
 
-# Build trees below the taps and the lanes' muxes only
-set tree_roots [lmap net $::tap_nets {$net getName}]
+# Build the lane trees below the lanes' muxes only
+set tree_roots {}
 foreach inst [$block getInsts] {
   if {[string match {*u_rx_clk_mux.u_cell} [$inst getName]]} {
     lappend tree_roots [[[$inst findITerm Y] getNet] getName]

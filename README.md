@@ -125,8 +125,10 @@ Closed:
 - Scan: flop swap after the floorplan and 16 chains stitched by location
   with lockup latches; the scan shift simulation flushes all 16 chains of
   the stitched netlist.
-- Clock trunks for core_clk, cfg_clk and tx_clk, with a buffer at every
-  macro clock pin (`runs/clock_trunk.rst`).
+- Clock trees for core_clk, cfg_clk and tx_clk built by the flow's own
+  hook, seven buffers from the core_clk mux to every register, with a
+  buffer at every macro clock pin (`runs/clock_trunk.rst`,
+  `runs/clock_insertion.rst`).
 - The project's own checks, each seen to fail on a bad input: the Gray bus
   report, the clock tree report, the SLVT share, the four-state simulation
   and the scan shift simulation (`make signoff` runs them after `signoff`).
