@@ -9,3 +9,24 @@ source constraints/func.sdc
 # so the flow's hold repair also covers shifting. Sign-off times func and
 # shift each with its own case analysis.
 unset_case_analysis [get_ports scan_en]
+
+# Give the scan ports the shift mode's hold budget
+# In shift, scan_in and scan_out count from the mean scan_clk arrival over
+# every register, which lies before the core_clk registers' own mean and
+# after the lane registers'. The chain heads behind scan_in and the lane
+# flops before scan_out then missed hold in shift alone, which the flow,
+# repairing only func, never saw (run-13: -24 ps at scan_in[6] to
+# addr[2]/SI, -63 ps at scan_out[1]). The hold budgets here are larger by
+# 100 ps on scan_in and 200 ps on scan_out, so that the flow's repair
+# covers them. A trial on run-13's routed database fixed the scan_in
+# misses with 100 ps, but left scan_out[0] and scan_out[1] 64 ps short.
+# The setup budget of scan_in is freed as well: in func scan_in reaches
+# only scan inputs, untimed there, and in shift it has 3 ns of the 10 ns
+# period, while func.sdc's 470 ps left the repair no room for delay on the
+# long runs from the north pins to the chain heads. Sign-off keeps the
+# budgets of func.sdc and shift.sdc.
+set_input_delay -max 0 {*}[at_mean_arrival core_clk] $scan_inputs
+set_input_delay -min -100 {*}[at_mean_arrival core_clk] $scan_inputs
+for {set chain 0} {$chain < 16} {incr chain} {
+  set_output_delay -min -200 {*}[at_mean_arrival rx_clk_$chain] [get_ports [format {scan_out[%d]} $chain]]
+}
