@@ -15,7 +15,9 @@ if {$standalone} {
 set block [ord::get_db_block]
 
 # Extract the routed parasitics for both corners
-# The kit has one set of RC rules, so both corners read the same SPEF.
+# The kit has one set of RC rules, so both corners read the same SPEF. The
+# extraction drops the router's patches, and the detailed route below
+# restores them.
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -82,15 +84,11 @@ puts "eco: [dict size $touched] nets to route again"
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 30}]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
 
-# Time the result with a fresh extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
-
+# Write the standalone result
+# No extraction follows the route: extract_parasitics drops the router's
+# patches from the wires, which left run-13's database with 38,274 V1
+# enclosure and 14,290 corner spacing markers although the router had
+# reported none. The final report extracts after the database is written.
 if {$standalone} {
   write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
