@@ -294,9 +294,15 @@ Flow settings
 Synthesis maps at the slow corner with LVT, RVT and SLVT cells and no
 adder map. ``DFFHQx4`` is left out so that every flop has a scan twin
 later. Every OpenROAD stage loads the slow and fast corners with the
-macros' views in both. Signals route on M2 to M7. The stock metrics
-reports are skipped, because with scan_en free they time every path from
-each input without end. The thread count is pinned at 8 through the
+macros' views in both. Signals route on M2 to M7. The flow reads
+``constraints/flow.sdc``, which is the func constraints with scan_en left
+free, so that scan paths are repaired on their functional clocks. It
+also gives the scan ports a hold budget 100 ps (scan_in) and 200 ps
+(scan_out) larger than func's, and frees scan_in's setup budget, because
+in shift those ports count from the mean scan_clk arrival over every
+register and the flow repairs one mode only. The stock metrics reports
+are skipped, because with scan_en free they time every path from each
+input without end. The thread count is pinned at 8 through the
 clock tree and at 12 for routing and finishing, which leaves cores for
 sign-off runs beside them. Synthesis keeps each state machine's RTL
 encoding (``-nofsm``) and maps memories to flip-flops before it starts
