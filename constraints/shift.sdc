@@ -54,5 +54,6 @@ set crossing_captures [get_cells [list \
   {gen_lane*.u_rx_lane.u_wr_gray_sync.stage1*} {gen_lane*.u_rx_lane.u_rd_gray_sync.stage1*} \
   {gen_lane*.u_tx_lane.u_wr_gray_sync.stage1*} {gen_lane*.u_tx_lane.u_rd_gray_sync.stage1*} \
   {gen_lane*.u_rx_lane.u_overflow_sync.stage1*} {gen_lane*.u_rx_lane.in_word*} \
-  {gen_lane*.u_rx_lane.read_word*} {gen_lane*.u_rx_lane.lane_word*} {gen_lane*.u_tx_lane.tx_data*}]]
+  {gen_lane*.u_rx_lane.read_word*} {gen_lane*.u_rx_lane.lane_word*} {gen_lane*.u_tx_lane.tx_data*} \
+  {gen_lane*.u_tx_lane.tx_valid*} {gen_lane*.u_tx_lane.lag*}]]
 set_false_path -to [get_pins -of_objects $crossing_captures -filter "lib_pin_name == D"]

@@ -8,86 +8,81 @@ and capture of received beats. It is the flat block `d2dx_port`, written
 in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 1.0625 GHz core clock, with 16 fakeram macros.
 
-![Run-9's GDS, routing layers M1 to M7: the lane band in the south-west, the replay and script macros in the north-west, capture in the north-east](runs/layout_final.png)
+![Run-13's GDS, routing layers M1 to M7: the lane band in the south-west, the replay and script macros in the north-west, capture in the north-east](runs/layout_final.png)
 
-The design is **not signed off**. Run-9 is the one pass from RTL to GDS so
-far, and one whole `signoff run` with `--record` has judged it in both
-modes at SS, TT and FF; its detailed routing stopped after two iterations,
-so the checks that read the routed layout fail. Run-10 took run-9's
-placement through the fixes of this round and detailed routing down to
-857 violations, in one dense patch at the top of lanes 4 and 5, but was
-stopped before its database was written. With that patch kept free at
-global placement, run-12p routes globally without overflow; it has not
-been routed in detail. Each miss stands in `signoff/pending` and below.
+The design is **not signed off**. Run-13 is the first layout whose
+detailed route converged (0 router violations after 8 iterations), and
+one whole `signoff run` with `--record` has judged it in both modes at SS,
+TT and FF. Its sign-off ended `SIGNOFF FAIL`: setup at SS misses by
+42 ps, shift-mode hold misses remain, and the post-route hold repair
+dropped the router's patches, which sign-off's own route check reads as
+corner spacing and enclosure markers. Each open item stands in
+`signoff/pending` and below.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the whole sign-off run of
-run-9 (bench of `24d59f3`, RTL of `4151aab`, frozen). Layout and sign-off
-figures come from run-9, the flow of `4af87d5` from synthesis to GDS
-(`runs/first_route.rst`), judged by `signoff run signoff/d2dx_port.toml -j 3
---record` with the constraints of `33669d1`, whose figures are in
-`runs/signoff.csv`. The project's own reports read sign-off's extracted
-parasitics of run-9 (session of `24d59f3`). Run-10's and run-11's figures
-are the flow's own (`runs/second_route.rst`, `runs/README.rst`).
+Layout, timing and sign-off figures come from run-13 (`runs/third_route.rst`):
+run-11's synthesis and floorplan, placement and global route with the
+flow of `0c0c6a9`, and detailed routing to GDS with the flow files of
+`65de6d1`, judged by `signoff run signoff/d2dx_port.toml -j 7 --record`
+at `65de6d1` (figures in `runs/signoff.csv`). The project's own reports
+read sign-off's extracted parasitics of run-13 at the same commit. Bench,
+coverage and mutant verdicts are from that run; the coverage and mutant
+counts are run-9's, with the same RTL and draw. The tree trials cts-t1 to
+cts-t3 are judged at the tree stage only (`runs/clock_insertion.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, weaker direction | at least 32.0 GB/s | 32.0 GB/s | bench `test=workload` |
 | Lane pin to destriped beat | at most 10 core cycles | 8.15 cycles (worst release offset) | bench `test=latency` |
 | Nak to first replayed beat | at most 8 core cycles | 6 cycles (nak at a flit boundary) | bench `test=latency` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off mutants |
-| Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | sign-off coverage |
-| Cells after synthesis | at most 150,000 (planned about 50,000) | 86,744 at `DESKEW_DEPTH` 6 (run-11's synthesis: 24,702 um2 against run-9's 24,699) | run-9 |
-| Scan chains | 16 of at most 1,000 flops | 16 of 1,079 to 1,080 | run-9, floorplan check |
-| Utilization over the L-shaped core | 52% | 54.6% after global placement; 56.4% routed (13,998 um2 of cells and 13,343 of macros) | run-9, floorplan check and sign-off placement |
-| Setup slack after repair at global route | not negative | +1.2 ps (run-10), +0.2 ps (run-11), global-route parasitics at SS | flow logs |
-| Setup slack, extracted | not negative | func: -859 ps SS (1,588 endpoints), -478 ps TT, -222 ps FF | run-9, sign-off slack |
-| Hold slack, extracted | not negative | func: -34 ps SS, -52 ps FF (280 endpoints); shift: -81 ps SS (38 endpoints), -88 ps FF (442); scan_out[0] output hold -79 ps SS | run-9, sign-off slack |
-| Slew and capacitance | Liberty's and the SDC's limits | 5,401 pins over slew, 90 over capacitance at SS | run-9, sign-off electrical |
-| Global routing overflow | none | 0 (run-12p: run-11's synthesis, this round's flow); 51 (run-10); 103 (run-9) | flow logs |
-| Detailed routing violations | none | 857 after 13 iterations, stopped (run-9: 49,268 sign-off markers after two); run-12p: 38,762 after the first (run-10: 47,047) | run-10 and run-12p, router logs |
-| LVS | clean | 1,624 shorts | run-9, sign-off lvs |
-| DRC | no class of error beyond a stock block's | 16 of 19 rule items fail (M4.S.2: 2,440 markers) | run-9, sign-off drc |
-| Static IR drop | at most 3% | VSS 3.85%, VDD within the limit, at 102.8 mW | run-9, sign-off ir |
-| core_clk insertion and skew | 350 ps, 80 ps | 561.5 ps, 118.1 ps at SS; 374.9 ps, 93.8 ps at FF | run-9, extracted, clock tree report |
-| rx_clk insertion and skew | 350 ps, 80 ps | 153 to 263 ps, at most 19.2 ps at SS | same |
-| tx_clk insertion | 350 ps | 334.8 ps at SS | same |
-| cfg_clk insertion and skew | 350 ps, 80 ps | 513.3 ps, 60.9 ps at SS; 304.3 ps, 48.3 ps at FF | same |
-| Gray bus launch to first stage | at most 600 ps | 426.3 ps SS, 159.9 ps FF (64 of 64 buses) | run-9, extracted, Gray bus report |
-| Gray bus arrival spread | at most 120 ps | 283.8 ps SS (5 of 64 buses over), 88.5 ps FF | same |
-| SLVT share | at most 35% of cells | 8.51% of 93,841 cells | run-9 final database, SLVT check |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off mutants (run-9, same draw in run-13) |
+| Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | sign-off coverage (run-9; passes in run-13) |
+| Cells after synthesis | at most 150,000 (planned about 50,000) | 86,690 at `DESKEW_DEPTH` 6 | run-13 |
+| Scan chains | 16 of at most 1,000 flops | 16 of 1,079 | run-13, scan shift simulation |
+| Utilization over the L-shaped core | 52% | 14,297 um2 of cells and 13,343 um2 of macros, 57.0% of 48,476 um2 routed | run-13, sign-off placement |
+| Setup slack, extracted | not negative | func SS -42.1 ps (35 endpoints) | run-13, sign-off slack |
+| Hold slack, extracted | not negative | func: met at SS, TT and FF; shift: -24.0 ps SS, -22.3 ps TT, -48.0 ps FF (335 endpoints); scan_out[1] output hold -61.7 ps FF, -63.0 ps TT | run-13, sign-off slack |
+| Slew and capacitance | Liberty's and the SDC's limits | 451 pins over slew at SS, worst 1.99 ns on the scan_clk inputs of the lane clock muxes | run-13, sign-off electrical |
+| Detailed routing violations | none | 0 from the router; 14,290 corner spacing and 18 end-of-line markers in sign-off's fresh check | run-13 |
+| LVS | clean | no short or open; 20 M2 stubs of 3 nm missing from the GDS | run-13, sign-off lvs |
+| DRC | no class of error beyond a stock block's | V1.M2.EN.2 38,274, M3.S.6 4,202, M2.S.6 689 and three more rule items | run-13, sign-off drc |
+| Static IR drop | at most 3% | VSS 2.95%, VDD 1.66% at 100.3 mW | run-13, sign-off ir |
+| core_clk insertion and skew | 350 ps, 80 ps | 537.6 ps, 123.7 ps at SS; 80.4 ps skew at FF (cts-t3 tree: 347.8 ps, 75.7 ps at the tree stage, estimated wires) | run-13, extracted, clock tree report |
+| cfg_clk insertion and skew | 350 ps, 80 ps | 491.1 ps, 63.3 ps at SS | same |
+| rx_clk insertion and skew | 350 ps, 80 ps | 146.7 to 189.8 ps, at most 13.2 ps at SS | same |
+| tx_clk insertion | 350 ps | 310.5 ps at SS | same |
+| Clock pin slew | 60 ps at TT | 64.6 ps at u_cfg.prbs_seed[25] (6 pins) | run-13, sign-off clocks |
+| Port registers' clock arrival | 5% of the period from the mean | passes | run-13, sign-off clocks |
+| Gray bus launch to first stage | at most 600 ps | 64 of 64 buses pass at SS and FF | run-13, extracted, Gray bus report |
+| Gray bus arrival spread | at most 120 ps | 64 of 64 buses pass at SS and FF | same |
+| SLVT share | at most 35% of cells | 7.85% of 95,954 cells | run-13 final database, SLVT check |
 
-## Sign-off of run-9
+## Sign-off of run-13
 
-One whole run, `signoff run signoff/d2dx_port.toml -j 3 --record`, on
-run-9's final database with the constraints of `33669d1`, ended with
-`SIGNOFF OPEN d2dx_port (not signed off): 19 passed; open: gatesim, rtl,
-routing, ir, drc, lvs, slack, clocks, electrical`. Every open check stands
-in `signoff/pending` with its figure and cause.
+`signoff run signoff/d2dx_port.toml -j 7 --record` on run-13's final
+database, at `65de6d1`, ended with `SIGNOFF FAIL d2dx_port (not signed
+off): 18 passed; failed: gatesim, crossings, ir; open: rtl, routing, drc,
+lvs, slack, clocks, electrical`. gatesim and ir failed only because their
+pending rows still stood while every item passed; the rows are gone.
+crossings found the top bits of lane 10's transmit FIFO pointers, which
+synthesis merged with the binary pointers' top bits, unlisted; they are
+listed since, and the check passes 13 of 13 on run-13 with the entry.
 
 | Check | Verdict | Figure |
 |---|---|---|
-| lock, design, bench, coverage, mutants, goals | pass | bench 34 of 34, mutants 27 of 30 and 19 of 20 |
-| size, structure, equiv, crossings | pass | final netlist proved equal to the synthesized one; 12 of 12 crossings |
-| rtl | open | 314 of 314 outputs proved equal to the RTL; 1,431 registers' next states and 8 macro inputs differ (cause found in synthesis, below) |
-| gatesim | open | 23 of 24 runs pass; the final netlist's `config` run fails on `scan_out` |
-| placement, macros, grid, power | pass | 102.8 mW on the workload |
-| routing | open | 49,268 markers |
-| ir | open | VSS 3.85% |
-| antenna | not applicable | the kit has no antenna rules |
-| lvs | open | 1,624 shorts |
-| drc | open | 16 of 19 rule items in the sampled windows, mostly M4 to M6 spacing at the top of the lane band |
-| corners, parasitics, sdc, constrained, exceptions | pass | |
-| slack, electrical | open | as in the table above |
-| clocks | open | core_clk port skew 63.3 ps against 47.1 ps at one scan port register |
-| record | not applicable | 16 figures written to `runs/signoff.csv` by this run, not compared |
-| rebuilt, frozen, levels, faults | not applicable | nothing listed |
-
-An earlier whole run on the same database with the constraints of
-`bafefbe` ended with `SIGNOFF FAIL`, only because the pending row for the
-record still stood after the file was written; the shift-mode hold miss
-was then -333 ps (536 endpoints) and the tx reset's removal -216 ps.
+| lock, design, bench, coverage, mutants, goals | pass | bench 34 of 34 |
+| size, structure, equiv, placement, macros, grid, power, parasitics, corners | pass | 100.3 mW on the workload |
+| sdc, constrained, exceptions | pass | |
+| gatesim | pass on every run; failed on its stale pending row | |
+| ir | pass; failed on its stale pending row | VSS 2.95% |
+| crossings | 11 of 12, then 13 of 13 with the new entry | |
+| rtl | open | 882 of 17,306 registers and 8 macro inputs differ, all through registers that synthesis merged or renamed |
+| routing | open | corner spacing on M2 to M6 and end-of-line keep-out, 17 of 21 rule items |
+| drc | open | six rule items and the 20 missing wires |
+| lvs | open | 20 wires missing from the GDS |
+| slack, electrical, clocks | open | as in the table above |
+| antenna, rebuilt, frozen, levels, faults, record | not applicable | 16 figures written to `runs/signoff.csv` |
 
 ## Closed and open
 
@@ -101,101 +96,84 @@ Closed:
 - RTL of every unit at full size, with `DESKEW_DEPTH` set to 6.
 - RTL freeze, at the RTL of `4151aab`. No run since has called for an RTL
   change: the rtl check's register differences come from synthesis, the
-  routing misses from the placement, and the mutant survivors call for
-  tests. From here an RTL change needs a reason from a report, a review or
-  a failing test. The outline is fixed with it: a die of 319.68 x 211.68
+  routing misses from the flow, and the mutant survivors call for tests.
+  From here an RTL change needs a reason from a report, a review or a
+  failing test. The outline is fixed with it: a die of 319.68 x 211.68
   um, and an L-shaped core from (2.16, 2.16) to (157.68, 2.16),
   (157.68, 108.00), (317.52, 108.00), (317.52, 209.52) and (2.16, 209.52)
   um, 48,476 um2, which the frozen RTL's 24,699 um2 of cells and macros
   fill to 50.9% after synthesis (run-7).
-- The self-checking bench: 12 runs pass under the sign-off tool, including
-  deskew across the full range, each reset alone and at its minimum
-  length, lane shift, the far-side cases and equal latency on every lane.
-  Coverage is above 90%.
-- Constraints for modes `func` and `shift`, the clock-domain crossings
-  listed for sign-off (12 of 12 items on run-9's final netlist, chains and
-  lockup latches included), and the floorplan check. In shift mode the
-  tester holds the four resets high, and the D inputs of the crossing
-  registers are untimed, since scan_en selects SI there and the scan flop's
-  Liberty times D with arcs that have no condition on SE. That false path
-  lies inside scan_clk; the scan shift simulation, which flushes every chain
-  through those registers, is its testbench evidence. With it, run-9's
-  shift-mode hold misses fell from 536 endpoints (-333 ps) to 38 (-81 ps)
-  and the removal misses on the reset synchronizers went.
+- The self-checking bench: every run passes under the sign-off tool on
+  the RTL and both netlists, including deskew across the full range, each
+  reset alone and at its minimum length, lane shift, the far-side cases
+  and equal latency on every lane. Coverage is above 90%.
+- Constraints for modes `func` and `shift`, and the clock-domain crossings
+  listed for sign-off. In shift mode the tester holds the four resets high,
+  and the D inputs of the crossing registers are untimed, since scan_en
+  selects SI there and the scan flop's Liberty times D with arcs that have
+  no condition on SE. That false path lies inside scan_clk; the scan shift
+  simulation, which flushes every chain through those registers, is its
+  testbench evidence. The transmit FIFO's tx_valid and lag registers, which
+  the crossings check lists with tx_data, are now in that list too.
 - Scan: flop swap after the floorplan and 16 chains stitched by location
   with lockup latches; the scan shift simulation flushes all 16 chains of
-  the stitched netlist.
+  run-13's netlist.
+- Placement and routing: lanes legalized in place
+  (`runs/lane_legalization.rst`), a keep-out over the top of the lane band
+  during global placement, repair at global route, and a detailed route
+  that converges in 8 iterations (run-13).
+- Static IR drop passes on run-13 (VSS 2.95%). The macro grids' halo also
+  removed 38 VSS via stacks under the macro rows, which is fixed in the
+  floorplan stage (`ff1958f`); with it the rebuilt grid has every stack
+  (VSS 10,619 against VDD's 10,544 and none missing), not yet measured on a
+  routed layout.
+- Port registers' clock arrival (sign-off clocks) and the Gray bus report
+  (all 64 buses at both corners) pass on run-13.
 - Clock trees for core_clk, cfg_clk and tx_clk built by the flow's own
   hook, seven buffers from the core_clk mux to every register, with a
-  buffer at every macro clock pin (`runs/clock_trunk.rst`,
-  `runs/clock_insertion.rst`).
+  buffer at every macro clock pin (`runs/clock_insertion.rst`); measured at
+  the tree stage only.
 - The project's own checks, each seen to fail on a bad input: the Gray bus
   report, the clock tree report, the SLVT share, the four-state simulation
   and the scan shift simulation (`make signoff` runs them after `signoff`).
-- The hand-off views target, `make handoff`. On run-9's routed database it
-  wrote every view in 10 minutes. The views carry run-9's misses and are
-  not for integration yet.
-- A first pass to GDS (run-9, `runs/first_route.rst`) and one whole
-  sign-off run of it with `runs/signoff.csv` recorded.
-- Lane legalization (`runs/lane_legalization.rst`). The legalizer packed
-  lanes 3 to 10 and 15 into the corners of their regions, which put run-9's
-  router markers at both ends of those lanes. The regions are now released
-  before legalization, the lanes stay at about 60% of their area, and the
-  legalized wire length fell from 1,019,281 to 835,452 um. Global placement
-  keeps other logic off the band's top (run-12p: no global routing
-  overflow).
-- Repair at global route (run-10, `runs/second_route.rst`): slew repair and
-  setup repair on the global route's parasitics, with hold repair bounded
-  as after the tree. Global routing overflow fell to 51 tracks and the wire
-  length by 21%.
+- The hand-off views target, `make handoff` (run on run-9's database only).
 
 Open:
 
-- Detailed routing. Run-10's router reached 857 violations after 13
-  iterations (run-9: 54,155 after two), and every marker of its report
-  after iteration 10 lies at the top of lanes 4 and 5 (x 50 to 60 um, y 94
-  to 120 um), below the west replay macros, where global placement puts
-  the transmit builder's cells on the lanes' own and the tiles stand at 95%
-  to 98% of their area. There the router worked on one core at up to 15
-  minutes an iteration, so run-10 was stopped before its database was
-  written. A blockage over the top 25 um of the band during global
-  placement now keeps the builder out: in run-12p the patch's tiles fell
-  from up to 101% to at most 67% (`scripts/zone_density.py --tiles`) and
-  global routing ended with no overflow, but no detailed route has been
-  made with it yet.
-- Timing after routing, measured on run-9 only: setup -859 ps at SS and
-  5,401 slew misses on its unfinished route. Run-10 met setup after repair
-  at global route (+1.2 ps). Hold after the tree and at global route stops
-  at the buffer bound on scan inputs that the repair cannot mend (the first
-  flops of chains behind scan_in), so real misses remain (280 at FF in
-  run-9, mostly the script macros' write data). `flow/eco_hold.tcl`, now
-  run after detailed routing, repaired all 406 hold endpoints of run-9's
-  routed database in a trial with 585 buffers; it has not yet run inside a
-  complete flow. Shift-mode hold still misses on 38 scan paths at SS and
-  on two scan_out ports, where the chain's last flop in a lane is clocked
-  about 280 ps before the mean scan_clk arrival.
-- The rtl check. Yosys recoded u_cfg.state one-hot, widened the memory
-  u_rx_align.count and moved two address registers into memory read ports,
-  so the check paired registers wrongly. Synthesis now keeps FSM encodings
-  and maps memories first (`7176616`): the check on that synthesized
-  netlist proves 17,415 of 17,468 next states and finds no difference in
-  64 random runs for the other 53, and run-11 took it through global
-  routing at +0.2 ps of setup. No layout has been built from it yet, so the
-  row stays pending.
-- The bench on netlists: the final netlist's `config` run expects
-  `scan_out` at 0 in scan mode, which only the RTL gives.
-- Static IR drop on VSS is 3.85% against 3% at 102.8 mW (run-9), at the
-  top of the lane band (80.5, 114.5 um).
-- core_clk's insertion (561.5 ps) and skew (118.1 ps) at SS against 350
-  and 80 ps, and cfg_clk's insertion (513.3 ps), extracted (run-9).
-- Gray bus arrival spread at SS: 5 of 64 buses over 120 ps (run-9), from
-  the bits' data delays on the unfinished route.
-- core_clk port skew: the first flop of chain 3 is clocked 63 ps after the
-  mean of the core_clk port registers (47.1 ps allowed).
-- Utilization over the L-shaped core is 56.4% routed, within the 52% +- 6
-  band but above 52%.
-- Scan chains are 1,079 to 1,080 flops against 1,000 (`signoff/pending`):
-  the RTL's 17,277 scan flops and the plan's 16 scan ports cannot meet the
+- Routing, drc: the hook that repairs hold after detailed routing
+  (`flow/eco_hold.tcl`) extracted the design after its own route, and
+  extraction drops the router's patches; run-13's database was written
+  after that. The hook no longer extracts after routing (`64cd02f`).
+- LVS: 20 M2 stubs of 3 nm, which end on a via with no extension, are
+  missing from the GDS that the flow writes.
+- Setup at SS: -42.1 ps on 35 endpoints, from the transmit pipeline's
+  beat_d to lane_write_word.
+- Shift-mode hold. The flow repairs func only. The scan ports count from
+  the mean scan_clk arrival in shift, so chain heads behind scan_in and the
+  lane flops before scan_out miss; the flow's SDC now gives those ports a
+  larger hold budget (`054c144`; a trial repair on run-13's route fixed the
+  scan_in misses). The D inputs between cfg_clk and core_clk registers miss
+  by up to 48 ps at FF, because scan_clk reaches the core_clk mux about
+  55 ps after the cfg_clk mux. A stage that repaired shift hold on the
+  routed design in a session of its own could not route its buffers there
+  (1,757,914 router violations at 46 GB in its first pass) and was taken
+  out again (`968ac7f`).
+- Slew: the scan_clk branch to the 16 lane muxes is one unbuffered net
+  (1.99 ns at SS), and six clock pins of cfg_clk's tree reach 64.6 ps at TT
+  against 60 ps.
+- The rtl check: 882 registers whose names synthesis merged or changed
+  (the top bits of Gray and binary pointers, bit 16 of the transmit FIFO
+  entries, 162 registers without a partner) and the replay macros' ce_in
+  and we_in.
+- core_clk's insertion (537.6 ps) and skew (123.7 ps) and cfg_clk's
+  insertion (491.1 ps) on run-13. The cts-t3 trees reach 347.8 ps and
+  75.7 ps at the tree stage with estimated wires; run-13's tree extracted
+  10 to 20 ps over such estimates, so core_clk is likely to land just over
+  350 ps once routed.
+- Utilization over the L-shaped core is 57.0% routed, above the 52% +- 6
+  band's centre.
+- Scan chains are 1,079 flops against 1,000 (`signoff/pending`): the
+  netlist's 17,264 scan flops and the plan's 16 scan ports cannot meet the
   limit.
 - Three mutants survive (27 of 30 caught, bar 26), and one in the
   control draw (19 of 20, bar 14). Each has a test aimed at it that it
@@ -216,12 +194,15 @@ Open:
     `partner` run now sends status beats without their tag, with one lane
     unlike the others and with a reserved bit set, and training holds in
     each case, through the other checks on the same beat.
+- scan_out is judged by no check in scan mode: the bench is two-state and
+  cannot see an unknown bit, and the four-state run counts scan_out's
+  unknown bits without judging them.
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0 and of lane 11.
 - `make signoff` has not been run end to end from a clean checkout; its
-  stages have each run (run-9, and this round's runs from legalization
-  and from synthesis).
+  stages have each run (run-13 from detailed routing, run-11 and run-12p
+  before it).
 
 ## Using the repository
 
