@@ -178,6 +178,18 @@ and macros; utilization is over the L-shaped core (48,476 um2).
      - 0 from the router; sign-off's fresh check 14,290 corner spacing
        and 38,274 V1 enclosure markers, from the hook's closing extraction
      - 14,297 cells (sign-off placement), 95,954 cells
+   * - run-15
+     - 054c144 from synthesis (the cts-t3 trees, the scan port budgets of
+       the flow SDC, the macro grid halo fix), ``make cts`` and global
+       route at the pinned threads
+     - global route, then stopped for the session's end
+     - +0.7 after the tree's repair; +0.3 after repair at global route
+     - 0
+     - -106.0 after the tree's repair (bound, 998 buffers); -59.8 at
+       global route (bound, 506 buffers), both on u_script.read_bank/SI
+     - 0
+     - not run
+     - 24,702 after synthesis
    * - cts-t1
      - 1ac521d with trees of four, eight and sixteen, on run-13's
        placement
