@@ -30,7 +30,7 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.5]
 
-# fakeram timing views with their power groups removed, made by scripts/make_fakeram_libs.tcl
+# fakeram timing views with their power groups removed, made by scripts/make_fakeram_libs.py
 [[macro]]
 name = "fakeram_256x128"
 lib = { slow = "build/fakeram/fakeram_256x128.lib", typical = "build/fakeram/fakeram_256x128.lib", fast = "build/fakeram/fakeram_256x128.lib" }
