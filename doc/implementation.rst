@@ -247,6 +247,16 @@ builds only the 16 lane trees.
 * tx_clk has the same kind of tree from the notch's foot, with levels of
   four and eight.
 * rx_clk[k] gets one stock tree below its lane's mux.
+* scan_clk has a small tree of its own. A buffer beside its pin drives one
+  buffer midway between the cfg_clk and core_clk muxes and, through a
+  repeater, a tree of four branches over the lane and tx_clk muxes. The
+  midway buffer gives the two north muxes the same scan_clk arrival, so in
+  shift cfg_clk and core_clk keep the balance that they have from their
+  own pins in func. Each lane mux is first moved to the middle of its
+  registers, where the stock tree builder would put it, so that the
+  branches reach it in its final place.
+* scan_mode, which case analysis holds constant in func and which repair
+  therefore never buffers, follows the same branches in LVT buffers.
 * Every tree cell of the three hand-built trees is SLVT. At SS an SLVT
   buffer was about a fifth faster than the LVT one on the same net, and the
   trees are about 700 cells, well inside the SLVT share.

@@ -328,6 +328,114 @@ lassign [mux_sinks u_tx_clk_mux.u_cell] tx_sinks tx_gates
 set tx_drive [tree_drive u_tx_clk_mux.u_cell tx_clk_drive]
 build_tree tx_clk_tree [concat $tx_sinks $tx_gates] {4 8} {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} $tx_drive
 puts "cts: tx_clk tree of [llength [dict get $::tree_levels 2]] leaves, [llength $tx_sinks] sinks"
+
+# Move each lane mux to the middle of its registers
+# The tree builder moves the mux there anyway, and the scan_clk branches
+# below must reach it in its final place.
+foreach inst [$block getInsts] {
+  if {![string match {*u_rx_clk_mux.u_cell} [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  place_clock_cell $inst [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+
+# Remove the buffers below a port and return its loads as {iterm x y}
+proc port_loads {port} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set buffers {}
+  set loads {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lassign [$inst getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+  }
+  foreach load $loads {
+    [lindex $load 0] disconnect
+  }
+  foreach inst $buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lrange $nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+  return $loads
+}
+
+# Build a port's net to the clock muxes as a small tree
+# A buffer beside the pin drives one buffer at the centre of the loads in
+# the north half and, through a repeater, a tree of four branches over the
+# loads in the lane band. Masters go drive first, branch second.
+proc mux_port_tree {port y masters} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set half [expr {[[$block getDieArea] yMax] / 2}]
+  set north {}
+  set band {}
+  foreach load [port_loads $port] {
+    if {[lindex $load 2] > $half} {
+      lappend north $load
+    } else {
+      lappend band $load
+    }
+  }
+  lassign $masters drive_master branch_master
+  set drive [clock_buffer ${port}_drive [[ord::get_db] findMaster $drive_master] $x $y [$bterm getNet]]
+  lassign [centre $north] north_x north_y
+  set split [clock_buffer ${port}_north [[ord::get_db] findMaster $branch_master] $north_x $north_y $drive]
+  foreach load $north {
+    [lindex $load 0] connect $split
+  }
+  lassign [centre $band] band_x band_y
+  set repeat [clock_buffer ${port}_repeat [[ord::get_db] findMaster $drive_master] \
+    [expr {($x + $band_x) / 2}] [expr {($y + $band_y) / 2}] $drive]
+  set ::tree_levels [dict create]
+  build_tree ${port}_tree $band {4} $masters $repeat
+  puts "cts: $port to [llength $north] loads in the north and [llength $band] in the band"
+}
+
+# Build the scan_clk tree
+# Placement repair buffered scan_clk as a data net, since func has no
+# scan_clk, and left the core_clk mux 97 um further from the shared buffer
+# than the cfg_clk mux. The north buffer stands midway between the two
+# muxes, so that in shift their trees keep the balance that they have from
+# their own pins in func.
+mux_port_tree scan_clk $root_y {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# Buffer scan_mode
+# scan_mode is held constant in func, and repair leaves a constant net
+# alone, so it ran unbuffered from the north pin to every mux (1.99 ns of
+# slew at the lane muxes at SS in run-13). It follows scan_clk's branches
+# as a data net.
+mux_port_tree scan_mode $root_y {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+foreach net [$block getNets] {
+  if {[string match scan_mode_*_net [$net getName]]} {
+    $net setSigType SIGNAL
+  }
+}
+
 puts "cts: [llength $::tree_cells] buffers built"
 
 # Connect the new cells to the supplies
