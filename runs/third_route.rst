@@ -78,7 +78,7 @@ database. The verdicts, against run-9's:
      - -42.2 ps SS, -63.0 ps TT, -61.7 ps FF on scan_out[1]
    * - electrical, slew
      - 5,401 pins at SS
-     - 451 pins at SS, worst 1.99 ns at the scan_clk input of lane 3's
+     - 451 pins at SS, worst 1.99 ns at the scan_mode input of lane 3's
        clock mux
    * - ir
      - VSS 3.85%
@@ -128,8 +128,10 @@ rest are functional D inputs between cfg_clk and core_clk registers
 -48.0 ps at FF): in shift the scan_clk branch reaches the core_clk mux
 about 55 ps later than the cfg_clk mux (101.1 ps against 46.3 ps through
 the AO22 and its input wire), while the two trees are balanced from their
-own pins. The worst slew is on the same scan_clk net, which runs
-unbuffered from the north pin to the 16 lane muxes on the south edge.
+own pins. The worst slews are on scan_mode, at the B2 inputs of the lane
+clock muxes, and on the reset synchronizers' bypass nets below its
+inverter: scan_mode is constant in func, so repair never buffers those
+nets (``scan_clock.rst``).
 
 Project checks on run-13
 ------------------------

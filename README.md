@@ -43,7 +43,7 @@ cts-t3 are judged at the tree stage only (`runs/clock_insertion.rst`).
 | Utilization over the L-shaped core | 52% | 14,297 um2 of cells and 13,343 um2 of macros, 57.0% of 48,476 um2 routed | run-13, sign-off placement |
 | Setup slack, extracted | not negative | func SS -42.1 ps (35 endpoints) | run-13, sign-off slack |
 | Hold slack, extracted | not negative | func: met at SS, TT and FF; shift: -24.0 ps SS, -22.3 ps TT, -48.0 ps FF (335 endpoints); scan_out[1] output hold -61.7 ps FF, -63.0 ps TT | run-13, sign-off slack |
-| Slew and capacitance | Liberty's and the SDC's limits | 451 pins over slew at SS, worst 1.99 ns on the scan_clk inputs of the lane clock muxes | run-13, sign-off electrical |
+| Slew and capacitance | Liberty's and the SDC's limits | 451 pins over slew at SS, worst 1.99 ns on the scan_mode inputs of the lane clock muxes | run-13, sign-off electrical |
 | Detailed routing violations | none | 0 from the router; 14,290 corner spacing and 18 end-of-line markers in sign-off's fresh check | run-13 |
 | LVS | clean | no short or open; 20 M2 stubs of 3 nm missing from the GDS | run-13, sign-off lvs |
 | DRC | no class of error beyond a stock block's | V1.M2.EN.2 38,274, M3.S.6 4,202, M2.S.6 689 and three more rule items | run-13, sign-off drc |
@@ -158,9 +158,14 @@ Open:
   routed design in a session of its own could not route its buffers there
   (1,757,914 router violations at 46 GB in its first pass) and was taken
   out again (`968ac7f`).
-- Slew: the scan_clk branch to the 16 lane muxes is one unbuffered net
-  (1.99 ns at SS), and six clock pins of cfg_clk's tree reach 64.6 ps at TT
-  against 60 ps.
+- Slew: scan_mode, constant in func, reaches the 19 clock muxes and the
+  reset synchronizers' bypass nets unbuffered (1.99 ns at SS on run-13),
+  and six clock pins of cfg_clk's tree reach 64.6 ps at TT against 60 ps.
+  The tree hook now buffers scan_mode to the muxes and builds scan_clk as
+  a tree balanced between the cfg_clk and core_clk muxes (scan-t1,
+  `runs/scan_clock.rst`, tree stage only): 47 pins stay over the limit on
+  the bypass nets, and the cfg_clk to core_clk shift hold misses are gone
+  there.
 - The rtl check: 882 registers whose names synthesis merged or changed
   (the top bits of Gray and binary pointers, bit 16 of the transmit FIFO
   entries, 162 registers without a partner) and the replay macros' ce_in
