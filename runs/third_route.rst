@@ -158,3 +158,45 @@ check-reports`` at ``65de6d1``, reading sign-off's extracted parasitics:
      - SS: core_clk 537.6 ps insertion, 123.7 ps skew; cfg_clk 491.1 ps
        insertion; rx_clk 146.7 to 189.8 ps, skew at most 13.2 ps; tx_clk
        310.5 ps. FF: core_clk skew 80.4 ps. Both bad cases fail
+
+Run-13b
+-------
+
+Run-13b repeats run-13 from its global route (``5_1_grt.odb``) with the
+hook of ``64cd02f``, which no longer extracts after its detailed route.
+Every figure of the flow repeated exactly at 12 threads: detailed routing
+38,762 / 6,090 / 4,642 / 193 / 12 / 3 / 3 / 0 violations, the hook's
+repair of 60 hold endpoints with 63 buffers, and its route 1,223 / 77 /
+47 / 0.
+
+``signoff run signoff/d2dx_port.toml --only
+placement,routing,drc,lvs,slack,electrical,clocks,parasitics,corners -j 6``
+on run-13b's final database, at ``1caac50``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run-13
+     - Run-13b
+   * - lvs
+     - 20 wires missing from the GDS
+     - passes (only its stale pending row failed)
+   * - routing
+     - 17 of 21 rule items fail
+     - passes (only its stale pending row failed)
+   * - drc
+     - 7 of 9 items fail
+     - passes in the 141 of 704 windows that the deck ran on (only its
+       stale pending row failed)
+   * - slack, electrical
+     - as above
+     - unchanged, to the picosecond and the pin
+   * - clocks
+     - clock pin slew 64.6 ps at TT
+     - not reported before the session ended; run-13's figure stands
+
+The 20 M2 stubs that run-13's GDS lacked were most likely the extraction's
+leftovers: without the closing extraction they are not in the database.
+ir, power, the bench and the logic checks were not run again on run-13b;
+its netlist differs from run-13's only in the router's patches.

@@ -8,24 +8,29 @@ and capture of received beats. It is the flat block `d2dx_port`, written
 in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 1.0625 GHz core clock, with 16 fakeram macros.
 
-![Run-13's GDS, routing layers M1 to M7: the lane band in the south-west, the replay and script macros in the north-west, capture in the north-east](runs/layout_final.png)
+![Run-13b's GDS, routing layers M1 to M7: the lane band in the south-west, the replay and script macros in the north-west, capture in the north-east](runs/layout_final.png)
 
 The design is **not signed off**. Run-13 is the first layout whose
 detailed route converged (0 router violations after 8 iterations), and
 one whole `signoff run` with `--record` has judged it in both modes at SS,
-TT and FF. Its sign-off ended `SIGNOFF FAIL`: setup at SS misses by
-42 ps, shift-mode hold misses remain, and the post-route hold repair
-dropped the router's patches, which sign-off's own route check reads as
-corner spacing and enclosure markers. Each open item stands in
+TT and FF. Its post-route hold repair had dropped the router's patches,
+so run-13b repeated its routing with that fixed: on run-13b sign-off's
+routing, drc and lvs checks pass. Setup at SS still misses by 42 ps,
+shift-mode hold misses remain, and slew, clock-pin slew, the rtl check and
+the clock trees' insertion are open. Each open item stands in
 `signoff/pending` and below.
 
 ## Targets and results
 
-Layout, timing and sign-off figures come from run-13 (`runs/third_route.rst`):
+Layout, timing and sign-off figures come from run-13 and run-13b
+(`runs/third_route.rst`):
 run-11's synthesis and floorplan, placement and global route with the
 flow of `0c0c6a9`, and detailed routing to GDS with the flow files of
 `65de6d1`, judged by `signoff run signoff/d2dx_port.toml -j 7 --record`
-at `65de6d1` (figures in `runs/signoff.csv`). The project's own reports
+at `65de6d1` (figures in `runs/signoff.csv`). Run-13b is run-13 routed
+again from its global route with the hook of `64cd02f`, judged by
+`signoff run --only placement,routing,drc,lvs,slack,electrical,clocks,parasitics,corners`
+at `1caac50`. The project's own reports
 read sign-off's extracted parasitics of run-13 at the same commit. Bench,
 coverage and mutant verdicts are from that run; the coverage and mutant
 counts are run-9's, with the same RTL and draw. The tree trials cts-t1 to
@@ -44,9 +49,9 @@ cts-t3 are judged at the tree stage only (`runs/clock_insertion.rst`).
 | Setup slack, extracted | not negative | func SS -42.1 ps (35 endpoints) | run-13, sign-off slack |
 | Hold slack, extracted | not negative | func: met at SS, TT and FF; shift: -24.0 ps SS, -22.3 ps TT, -48.0 ps FF (335 endpoints); scan_out[1] output hold -61.7 ps FF, -63.0 ps TT | run-13, sign-off slack |
 | Slew and capacitance | Liberty's and the SDC's limits | 451 pins over slew at SS, worst 1.99 ns on the scan_mode inputs of the lane clock muxes | run-13, sign-off electrical |
-| Detailed routing violations | none | 0 from the router; 14,290 corner spacing and 18 end-of-line markers in sign-off's fresh check | run-13 |
-| LVS | clean | no short or open; 20 M2 stubs of 3 nm missing from the GDS | run-13, sign-off lvs |
-| DRC | no class of error beyond a stock block's | V1.M2.EN.2 38,274, M3.S.6 4,202, M2.S.6 689 and three more rule items | run-13, sign-off drc |
+| Detailed routing violations | none | 0 from the router and in sign-off's fresh check (run-13: 14,290 corner spacing markers, from the lost patches) | run-13b, sign-off routing |
+| LVS | clean | passes (run-13: 20 M2 stubs missing from the GDS) | run-13b, sign-off lvs |
+| DRC | no class of error beyond a stock block's | passes in the 141 of 704 windows that the deck ran on (run-13: V1.M2.EN.2 38,274 and five more rule items) | run-13b, sign-off drc |
 | Static IR drop | at most 3% | VSS 2.95%, VDD 1.66% at 100.3 mW | run-13, sign-off ir |
 | core_clk insertion and skew | 350 ps, 80 ps | 537.6 ps, 123.7 ps at SS; 80.4 ps skew at FF (cts-t3 tree: 347.8 ps, 75.7 ps at the tree stage, estimated wires) | run-13, extracted, clock tree report |
 | cfg_clk insertion and skew | 350 ps, 80 ps | 491.1 ps, 63.3 ps at SS | same |
@@ -78,9 +83,9 @@ listed since, and the check passes 13 of 13 on run-13 with the entry.
 | ir | pass; failed on its stale pending row | VSS 2.95% |
 | crossings | 11 of 12, then 13 of 13 with the new entry | |
 | rtl | open | 882 of 17,306 registers and 8 macro inputs differ, all through registers that synthesis merged or renamed |
-| routing | open | corner spacing on M2 to M6 and end-of-line keep-out, 17 of 21 rule items |
-| drc | open | six rule items and the 20 missing wires |
-| lvs | open | 20 wires missing from the GDS |
+| routing | open; passes on run-13b | corner spacing on M2 to M6 and end-of-line keep-out, 17 of 21 rule items, from the lost router patches |
+| drc | open; passes on run-13b | six rule items and the 20 missing wires |
+| lvs | open; passes on run-13b | 20 wires missing from the GDS |
 | slack, electrical, clocks | open | as in the table above |
 | antenna, rebuilt, frozen, levels, faults, record | not applicable | 16 figures written to `runs/signoff.csv` |
 
@@ -121,7 +126,10 @@ Closed:
 - Placement and routing: lanes legalized in place
   (`runs/lane_legalization.rst`), a keep-out over the top of the lane band
   during global placement, repair at global route, and a detailed route
-  that converges in 8 iterations (run-13).
+  that converges in 8 iterations (run-13). Sign-off's routing, drc and lvs
+  checks pass on run-13b, once the post-route hold repair stopped
+  extracting after its route, which had dropped the router's patches
+  (`64cd02f`).
 - Static IR drop passes on run-13 (VSS 2.95%). The macro grids' halo also
   removed 38 VSS via stacks under the macro rows, which is fixed in the
   floorplan stage (`ff1958f`); with it the rebuilt grid has every stack
@@ -140,19 +148,14 @@ Closed:
 
 Open:
 
-- Routing, drc: the hook that repairs hold after detailed routing
-  (`flow/eco_hold.tcl`) extracted the design after its own route, and
-  extraction drops the router's patches; run-13's database was written
-  after that. The hook no longer extracts after routing (`64cd02f`).
-- LVS: 20 M2 stubs of 3 nm, which end on a via with no extension, are
-  missing from the GDS that the flow writes.
 - Setup at SS: -42.1 ps on 35 endpoints, from the transmit pipeline's
   beat_d to lane_write_word.
 - Shift-mode hold. The flow repairs func only. The scan ports count from
   the mean scan_clk arrival in shift, so chain heads behind scan_in and the
   lane flops before scan_out miss; the flow's SDC now gives those ports a
   larger hold budget (`054c144`; a trial repair on run-13's route fixed the
-  scan_in misses). The D inputs between cfg_clk and core_clk registers miss
+  scan_in misses, but in run-15 the bounded repairs after the tree and at
+  global route still stop on u_script.read_bank/SI, at -59.8 ps). The D inputs between cfg_clk and core_clk registers miss
   by up to 48 ps at FF, because scan_clk reaches the core_clk mux about
   55 ps after the cfg_clk mux. A stage that repaired shift hold on the
   routed design in a session of its own could not route its buffers there
@@ -205,9 +208,10 @@ Open:
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0 and of lane 11.
-- `make signoff` has not been run end to end from a clean checkout; its
-  stages have each run (run-13 from detailed routing, run-11 and run-12p
-  before it).
+- `make signoff` has not been run end to end from a clean checkout. Run-15
+  took the current flow from synthesis through global route (`make cts`
+  and the global route stage, overflow 0, setup +0.3 ps); run-13 and
+  run-13b ran the later stages.
 
 ## Using the repository
 
