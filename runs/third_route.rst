@@ -56,7 +56,15 @@ Sign-off
 --------
 
 ``signoff run signoff/d2dx_port.toml -j 7 --record`` on run-13's final
-database. The verdicts, against run-9's:
+database ended::
+
+    SIGNOFF FAIL d2dx_port (not signed off): 18 passed; failed: gatesim, crossings, ir;
+    open: rtl, routing, drc, lvs, slack, clocks, electrical
+    fail setup/func/SS: -0.042107 ns (at least 0), u_tx_path.u_pipeline.beat_d[147]$_SDFF_PP0_/QN
+    to u_tx_path.u_pipeline.lane_write_word[6]$_SDFF_PP0_/D; 35 of 35971 endpoints miss
+    fail rule/V1.M2.EN.2: 38274 of 'enclosure of V1 by M2 on one side : 5nm'
+
+The verdicts, against run-9's:
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +179,14 @@ repair of 60 hold endpoints with 63 buffers, and its route 1,223 / 77 /
 
 ``signoff run signoff/d2dx_port.toml --only
 placement,routing,drc,lvs,slack,electrical,clocks,parasitics,corners -j 6``
-on run-13b's final database, at ``1caac50``:
+on run-13b's final database, at ``1caac50``, reported::
+
+    FAIL  routing      5 of 6 items passed, 1881 s
+            fail pending/*: nothing fails under the pending row d2dx_port:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 1652 s
+            fail pending/*: nothing fails under the pending row d2dx_port:drc: remove the row
+
+
 
 .. list-table::
    :header-rows: 1
