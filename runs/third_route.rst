@@ -186,8 +186,6 @@ on run-13b's final database, at ``1caac50``, reported::
     FAIL  drc          3 of 4 items passed, 1652 s
             fail pending/*: nothing fails under the pending row d2dx_port:drc: remove the row
 
-
-
 .. list-table::
    :header-rows: 1
 
