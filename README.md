@@ -23,8 +23,7 @@ the clock trees' insertion are open. Each open item stands in
 ## Targets and results
 
 Layout, timing and sign-off figures come from run-13 and run-13b
-(`runs/third_route.rst`):
-run-11's synthesis and floorplan, placement and global route with the
+(`runs/third_route.rst`): run-11's synthesis and floorplan, placement and global route with the
 flow of `0c0c6a9`, and detailed routing to GDS with the flow files of
 `65de6d1`, judged by `signoff run signoff/d2dx_port.toml -j 7 --record`
 at `65de6d1` (figures in `runs/signoff.csv`). Run-13b is run-13 routed
@@ -35,6 +34,10 @@ read sign-off's extracted parasitics of run-13 at the same commit. Bench,
 coverage and mutant verdicts are from that run; the coverage and mutant
 counts are run-9's, with the same RTL and draw. The tree trials cts-t1 to
 cts-t3 are judged at the tree stage only (`runs/clock_insertion.rst`).
+The flow on main goes beyond run-13's: it adds the cts-t3 trees, the
+scan_clk and scan_mode trees (`runs/scan_clock.rst`), the macro grid
+halo fix and the flow SDC's scan port budgets. Run-15 took it from
+synthesis to global route only; no layout of it has been routed yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
