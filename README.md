@@ -36,8 +36,9 @@ counts are run-9's, with the same RTL and draw. The tree trials cts-t1 to
 cts-t3 are judged at the tree stage only (`runs/clock_insertion.rst`).
 The flow on main goes beyond run-13's: it adds the cts-t3 trees, the
 scan_clk and scan_mode trees (`runs/scan_clock.rst`), the macro grid
-halo fix and the flow SDC's scan port budgets. Run-15 took it from
-synthesis to global route only; no layout of it has been routed yet.
+halo fix and the flow SDC's scan port budgets. Run-15 took all but the
+scan_clk and scan_mode trees from synthesis to global route; no layout
+of this flow has been routed yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
