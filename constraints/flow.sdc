@@ -37,3 +37,13 @@ set_input_delay -min -50 {*}[at_mean_arrival core_clk] $scan_inputs
 for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay -min -200 {*}[at_mean_arrival rx_clk_$chain] [get_ports [format {scan_out[%d]} $chain]]
 }
+
+# Give the AXI inputs the shift mode's hold budget
+# In shift, the AXI inputs count from the mean scan_clk arrival, which lies
+# about 50 ps after the mean cfg_clk arrival that func counts from (run-16:
+# 352 against 300 ps at SS, 249 against 196 ps at FF). Seven of them into
+# u_cfg missed shift hold at FF by up to 4.3 ps in run-16, which the flow,
+# repairing only func, never saw. The hold budget here is 60 ps larger, so
+# that the flow's repair covers shift; their 940 ps setup budget within
+# cfg_clk's 1,882 ps period leaves room for the delay cells.
+set_input_delay -min -60 {*}[at_mean_arrival cfg_clk] $axi_inputs

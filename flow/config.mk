@@ -33,12 +33,13 @@ export ADDITIONAL_LIBS = $(foreach name,$(FAKERAM_NAMES),$(FAKERAM_LIB_DIR)/$(na
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-# State machines keep their RTL encoding, and memories are mapped to
-# flip-flops before synthesis, so that each RTL register keeps a flip-flop
-# of its name. One-hot recoding of u_cfg.state and the widened memory of
-# u_rx_align left the rtl check pairing registers wrongly in run-9.
+# State machines keep their RTL encoding, memories are mapped to
+# flip-flops before synthesis and no flip-flop is merged or dropped, so that
+# each RTL register keeps a flip-flop of its name. One-hot recoding of
+# u_cfg.state and the widened memory of u_rx_align left the rtl check
+# pairing registers wrongly in run-9.
 export SYNTH_ARGS = -noabc -nofsm
-export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memories.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Timing corners for every OpenROAD stage
@@ -110,6 +111,11 @@ export HOLD_SLACK_MARGIN = 15
 # Timing and slew are repaired again on the global route's parasitics
 # (run-9, without that repair, ended at -859 ps of setup at SS).
 export SKIP_INCREMENTAL_REPAIR = 0
+# Slew is repaired to 80% of the limit at placement and global route.
+# Run-16's routes came out longer than their global routes, and 201 pins
+# ended over the 320 ps limit at SS (worst 376.1 ps, 17.5% over) although
+# repair had met it on the global route's estimate.
+export SLEW_MARGIN = 20
 # Global routing goes on to detailed routing with any overflow that 10
 # iterations leave (run-7's overflow fell from 2,059 after 10 only to
 # 1,710 after 20, at about 4 minutes an iteration). Detailed routing stops

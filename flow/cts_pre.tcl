@@ -140,6 +140,41 @@ proc split_sinks {sinks parts} {
     [split_sinks [lrange $sorted $half end] [expr {$parts / 2}]]]
 }
 
+# Split a leaf group that spreads too far into two leaves
+# A leaf group whose sinks span more than ::leaf_spread_um (width plus
+# height) is split in two along its longer side, at its widest gap when
+# that gap is a third of the span or more, else at the median. Both leaves
+# hang on the same branch, so every sink keeps its number of buffers above
+# it. Run-16's leaf core_clk_tree_3_1_0_7 drove a column of registers and
+# a few 22 to 28 um away, whose clock pins had 71.7 ps of slew at TT
+# against 60 ps. Returns the group whole when it is narrow enough.
+set ::leaf_spread_um 20
+proc split_wide_leaf {sinks} {
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$width + $height <= [ord::microns_to_dbu $::leaf_spread_um]} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set span [expr {max($width, $height)}]
+  set sorted [lsort -real -index $axis $sinks]
+  set cut [expr {[llength $sorted] / 2}]
+  set widest 0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set gap_cut $index
+    }
+  }
+  if {$widest * 3 >= $span} {
+    set cut $gap_cut
+  }
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
+
 # Build a tree with a buffer at the centre of every group
 # Each level splits its group into the next fanout's count of groups of
 # equal count, so every sink has the same number of buffers above it and
@@ -149,6 +184,14 @@ proc split_sinks {sinks parts} {
 # quarter of core_clk came about 20 ps behind the other three (cts-t4). Masters go by level, root first. The levels are
 # recorded so that macro clocks can join the tree above the leaves.
 proc build_tree {name sinks fanouts masters input {level 0}} {
+  if {$level == [llength $fanouts] && [llength $sinks] > 1} {
+    set parts [split_wide_leaf $sinks]
+    if {[llength $parts] == 2} {
+      build_tree ${name}_n [lindex $parts 0] $fanouts $masters $input $level
+      build_tree ${name}_f [lindex $parts 1] $fanouts $masters $input $level
+      return
+    }
+  }
   lassign [centre $sinks] x y
   if {$level < [llength $fanouts]} {
     set centres [lmap group [split_sinks $sinks [lindex $fanouts $level]] {centre $group}]
@@ -188,6 +231,68 @@ proc nearest_branch {level x y} {
     }
   }
   return $best
+}
+
+# Move a leaf's far sinks to the nearest leaf of the same tree
+# The median cuts can leave a sink in a group whose other members stand far
+# from it: in run-16 u_tx_path.u_pipeline.beat_b[131] stood 22 um from its
+# leaf buffer core_clk_tree_3_1_0_7, whose group spread 28 um across, and
+# 16 clock pins there had 71.7 ps of slew at TT against 60 ps. A sink more
+# than limit_um from its leaf goes to the nearest other leaf that is at
+# most half as far and drives fewer than max_loads pins. Every leaf is at
+# the same depth, so the sink keeps its number of buffers above it.
+proc reattach_far_sinks {level limit_um max_loads} {
+  set limit [ord::microns_to_dbu $limit_um]
+  set leaves {}
+  set loads [dict create]
+  foreach entry [dict get $::tree_levels $level] {
+    set net [lindex $entry 0]
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+      } else {
+        incr count
+      }
+    }
+    lappend leaves [list $net $x $y]
+    dict set loads [$net getName] $count
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set own [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$own <= $limit} {
+        continue
+      }
+      set best ""
+      set best_distance inf
+      foreach other $leaves {
+        lassign $other other_net other_x other_y
+        if {$other_net eq $net || [dict get $loads [$other_net getName]] >= $max_loads} {
+          continue
+        }
+        set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best ne "" && $best_distance <= $own / 2} {
+        $iterm disconnect
+        $iterm connect $best
+        dict incr loads [$net getName] -1
+        dict incr loads [$best getName]
+        incr moved
+      }
+    }
+  }
+  puts "cts: $moved sinks moved to a nearer leaf at level $level"
 }
 
 # Collect a clock's sinks from its mux output, clock gates apart
@@ -283,6 +388,7 @@ set core_fanouts {4 4 4 8}
 set core_masters {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 build_tree core_clk_tree $core_sinks $core_fanouts $core_masters $core_repeat
 set leaf_level [llength $core_fanouts]
+reattach_far_sinks $leaf_level 10 28
 
 # Hang each replay macro buffer two levels above the leaves
 # The pin buffer stands in for the two levels below, so the macro is
@@ -329,6 +435,7 @@ for {set stage 0} {$stage < $cfg_stages} {incr stage} {
     [expr {$cfg_mux_x + ($stage + 1) * [ord::microns_to_dbu 1.08]}] [expr {$cfg_mux_y - [ord::microns_to_dbu 1.08]}] $cfg_chain]
 }
 build_tree cfg_clk_tree [concat $cfg_sinks $cfg_gates] {4 4} {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} $cfg_chain
+reattach_far_sinks 2 10 28
 puts "cts: cfg_clk tree of [llength [dict get $::tree_levels 2]] leaves, [llength $cfg_sinks] sinks"
 
 # Build the tx_clk tree from the notch corner
@@ -336,6 +443,7 @@ set ::tree_levels [dict create]
 lassign [mux_sinks u_tx_clk_mux.u_cell] tx_sinks tx_gates
 set tx_drive [tree_drive u_tx_clk_mux.u_cell tx_clk_drive]
 build_tree tx_clk_tree [concat $tx_sinks $tx_gates] {4 8} {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} $tx_drive
+reattach_far_sinks 2 10 28
 puts "cts: tx_clk tree of [llength [dict get $::tree_levels 2]] leaves, [llength $tx_sinks] sinks"
 
 # Move each lane mux to the middle of its registers
