@@ -240,9 +240,18 @@ builds only the 16 lane trees.
   leaf buffer stands at the centroid of its registers and every other
   buffer midway across the centres of its groups, so that its wires to
   them are about equally long (at the centroid, one quarter of the sinks
-  came about 20 ps behind the others, cts-t4). Each of the 512 leaf buffers
-  drives about 22 registers, and every register is seven buffers behind
+  came about 20 ps behind the others, cts-t4). Each of the 512 leaf groups
+  holds about 22 registers, and every register is seven buffers behind
   the mux.
+* A leaf group whose registers span more than 20 um (width plus height)
+  is split in two on the same branch, at its widest gap when that gap is a
+  third of the span or more, else at the median. A register then standing
+  more than 10 um from its leaf buffer goes to a nearer leaf at most half
+  as far away. The median cuts had left a few registers 22 to 32 um from
+  their leaf buffer in run-16, and the worst clock pin slew at TT (71.7 ps
+  against 60 ps) was there. On run-16's placement the split gives core_clk
+  562 leaves and brings the farthest register within 13.1 um of its leaf.
+  The same applies to the cfg_clk and tx_clk trees.
 * cfg_clk has the same kind of tree with levels of four and four, behind
   a chain of ten BUFx4f beside its mux that puts its registers among
   core_clk's. The chain is SLVT like the trees. An LVT chain matched at SS
@@ -330,9 +339,25 @@ GB at its end, at 8 threads (34.2 GB peak) as at 12 (40.4 GB peak, run-13).
 Fewer threads would free about 6 GB and cost about five minutes an
 iteration, so routing keeps 12, and only jobs of a few GB (a report or a
 single timing session) run beside it. Synthesis keeps each state machine's RTL
-encoding (``-nofsm``) and maps memories to flip-flops before it starts
-(``flow/synth_memories.tcl``), so that every RTL register keeps a
-flip-flop of its name for the rtl check.
+encoding (``-nofsm``), maps memories to flip-flops before it starts and
+marks every flip-flop to be kept (``flow/synth_registers.tcl``), so that
+every RTL register keeps a flip-flop of its name for the rtl check.
+Without the mark, Yosys merges 158 flip-flops into others with the same
+input (a Gray pointer's top bit and the binary one, lane 0's
+``read_history`` for all 16 lanes) or drops them as constant. The rtl check
+pairs those only by a register search that stops after 30 minutes of
+wall-clock time, and in the full sign-off runs of run-13 and run-16, with
+every other check beside it, the search stopped and the check failed.
+
+Slew is repaired to 80% of the 320 ps limit (``SLEW_MARGIN``) at
+placement and on the global route. In run-16, repaired to the limit
+itself, routes came out longer than their global routes and 201 pins
+ended between 320 and 376 ps at SS.
+
+The AXI inputs get 60 ps more hold in the flow's constraints than in
+func, for the same reason as the scan ports: in shift they count from the
+mean scan_clk arrival, about 50 ps after the mean cfg_clk arrival, and
+seven of them missed shift hold at FF by up to 4.3 ps in run-16.
 
 Timing and slew are repaired again on the global route's parasitics.
 Hold repair there, as after the tree, is bounded by a buffer count
