@@ -138,8 +138,21 @@ floorplan-picture:
 	python3 scripts/floorplan_picture.py $(PICTURE_DUMP) runs/floorplan.png
 	python3 scripts/floorplan_picture.py --width 600 $(PICTURE_DUMP) runs/floorplan_small.png
 
+# the script memory port's proof that no two accesses come on consecutive
+# cycles, and a copy whose fetch does not wait for the idle port, which must fail
+PROOFS := $(BUILD)/proofs
+prove-script-port:
+	mkdir -p $(PROOFS)
+	sby -f -d $(PROOFS)/script_port tests/cases/script_port/proof.sby
+	grep -q '^PASS' $(PROOFS)/script_port/status
+	sed 's/!window_active \&\& port_idle \&\& (!next_valid/!window_active \&\& (!next_valid/' rtl/d2dx_script.sv > $(PROOFS)/d2dx_script_no_idle.sv
+	! cmp -s rtl/d2dx_script.sv $(PROOFS)/d2dx_script_no_idle.sv
+	sed 's|^d2dx_script.sv .*|d2dx_script.sv $(PROOFS)/d2dx_script_no_idle.sv|' tests/cases/script_port/proof.sby > $(PROOFS)/script_port_no_idle.sby
+	-sby -f -d $(PROOFS)/script_port_no_idle $(PROOFS)/script_port_no_idle.sby
+	grep -q '^FAIL' $(PROOFS)/script_port_no_idle/status
+
 # the project's own checks on the final layout
-OWN_CHECKS = check-slvt check-fourstate scan-sim reports check-reports report-utilization
+OWN_CHECKS = check-slvt check-fourstate scan-sim reports check-reports report-utilization prove-script-port
 
 # every sign-off check, its figures recorded in runs/signoff.csv, and then
 # the project's own, failing at the end where any failed
