@@ -2446,6 +2446,7 @@ module d2dx_port_tb;
     expect_training_held("status beat with lane 9 unlike the others", 1);
     partner.bad_status_beat = lane_fill(status_word(0, 1) | 16'h0004);
     expect_training_held("status beat with reserved bit 2 set", 1);
+    expect_status_faults_per_lane();
     partner.bad_status = 0;
     wait_link_up(4000, "partner");
     note("partner: link up with the far-side model");
@@ -2568,6 +2569,49 @@ module d2dx_port_tb;
     wait_link_up(4000, "far-side core reset");
     wait_flits(60);
     settle_and_check("far-side core reset", 0);
+  endtask
+
+  // Break the status word on one lane at a time
+  //
+  // Every other lane carries a valid aligned status, so the port must check
+  // each lane on its own. A fault is held for three training blocks before
+  // STATUS is read, and the far side has sent no valid aligned status yet.
+  task automatic expect_status_faults_per_lane();
+    logic [15:0] good;
+    logic [15:0] faults [3];
+    string fault_names [3] = '{"a tag bit flipped", "a reserved bit set", "aligned and fresh unlike the others"};
+    logic [31:0] status;
+    logic [31:0] events;
+    good = status_word(0, 1);
+    clear_events();
+    if (!partner.decoder.aligned()) begin
+      fail("status faults per lane: the far side is not aligned, so it sends no status beats to break");
+    end
+
+    for (int k = 0; k < LANES; k++) begin
+      faults[0] = good ^ (16'h0100 << (k % 8));
+      faults[1] = good | (16'h0004 << (k % 6));
+      faults[2] = status_word(1, 0);
+      for (int f = 0; f < 3; f++) begin
+        partner.bad_status_beat = lane_fill(good);
+        partner.bad_status_beat[16*k +: 16] = faults[f];
+        wait_ns(110);
+        reg_read(REG_STATUS, status);
+
+        // Stop at the first fault taken, since the far status that it set stays.
+        if (int'(status[1:0]) != LINK_TRAIN || status[3]) begin
+          fail($sformatf("status beat with lane %0d word 0x%04h (%s): the port took it as a status word (STATUS 0x%08h)",
+                         k, faults[f], fault_names[f], status));
+          return;
+        end
+      end
+      note($sformatf("status faults on lane %0d alone: ignored", k));
+    end
+
+    reg_read(REG_EVENT_STATUS, events);
+    if (events[EVENT_LINK_UP]) begin
+      fail($sformatf("status faults per lane: the link came up (EVENT_STATUS 0x%08h)", events));
+    end
   endtask
 
   // Check that the port stays in TRAIN while the far side sends no valid aligned status
