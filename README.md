@@ -148,10 +148,15 @@ Open (each in `signoff/pending`):
   (`runs/rtl_check.rst`). Keeping every flip-flop through synthesis would
   remove the search; it is not in run-16.
 - Three mutants survive (27 of 30 caught, bar 26) and one in the control
-  draw (19 of 20, bar 14), each with a test aimed at it that it still
-  passes. The script fetch after a stop is equal at the ports up to the
-  response latency of a script window access in the two cycles after the
-  stop; the other three are listed open.
+  draw (19 of 20, bar 14) in run-16. The control-draw survivor, the status
+  word test of lane 12, now fails the partner run, which breaks the status
+  word on each lane alone. The other three are equal at the ports. The room
+  compare of lane 11 reads only the top bit of a 3-bit count, so its
+  inverted bit 0 changes no value. The script bank 1 clock gate with its
+  clock inverted would show only in two bank-1 accesses on consecutive
+  cycles, which the script memory port never makes. The script fetch after
+  a stop is equal up to the response latency of a script window access in
+  the two cycles after the stop.
 - scan_out is judged by no check in scan mode: the bench is two-state and
   the four-state run counts scan_out's unknown bits without judging them.
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
