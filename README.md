@@ -41,7 +41,7 @@ fixed. Sign-off's figures are in `runs/signoff.csv`.
 | Lane pin to destriped beat | at most 10 core cycles | 8.15 cycles (worst release offset) | bench `test=latency` |
 | Nak to first replayed beat | at most 8 core cycles | 6 cycles (nak at a flit boundary) | bench `test=latency` |
 | Bench on the final netlist (deskew over the full range, both latency bounds, every reset) | every run passes | 24 of 24 items | sign-off gatesim |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 20 of 20 | sign-off mutants |
 | Line and branch coverage | 90% | passes | sign-off coverage |
 | Cells after synthesis | at most 150,000 (planned about 50,000) | 86,690 at `DESKEW_DEPTH` 6 | sign-off size |
 | Die area | at most 67,670 um2 | 67,669.9 um2 (319.68 x 211.68 um) | sign-off goals |
@@ -147,10 +147,10 @@ Open (each in `signoff/pending`):
   Alone it passes on run-13 and on every stage of run-16
   (`runs/rtl_check.rst`). Keeping every flip-flop through synthesis would
   remove the search; it is not in run-16.
-- Three mutants survive (27 of 30 caught, bar 26) and one in the control
-  draw (19 of 20, bar 14) in run-16. The control-draw survivor, the status
-  word test of lane 12, now fails the partner run, which breaks the status
-  word on each lane alone. The other three are equal at the ports. The room
+- Three mutants survive (27 of 30 caught, bar 26). The control draw is
+  caught whole (20 of 20, bar 14) since the partner run breaks the status
+  word on each lane alone, which catches the status word test of lane 12
+  that survived run-16. The three survivors are equal at the ports. The room
   compare of lane 11 reads only the top bit of a 3-bit count, so its
   inverted bit 0 changes no value. The script bank 1 clock gate with its
   clock inverted would show only in two bank-1 accesses on consecutive
