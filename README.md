@@ -177,7 +177,8 @@ You need the tools of this machine: OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator 5,
 Python 3.11 with pytest, KLayout's Python module in `$PYTHON_EXE`, and the
 sign-off command `signoff`, which is the project's sign-off tool. `make
-model` also needs Rumur, and `make floorplan-picture` installs matplotlib.
+model` also needs Rumur, `make prove-script-port` needs SymbiYosys with
+Z3, and `make floorplan-picture` installs matplotlib.
 
 | Command | What it does |
 |---|---|
@@ -189,7 +190,8 @@ model` also needs Rumur, and `make floorplan-picture` installs matplotlib.
 | `make report-utilization` | Utilization over the L-shaped core at placement and on the final layout, and its bad input |
 | `make floorplan-picture` | `runs/floorplan.png` and `runs/floorplan_small.png` from the tree stage's database |
 | `make model` | The Murphi models and their broken copies, outside CI |
-| `make signoff` | The whole flow, a full sign-off run with `--record -j 5` (its figures into `runs/signoff.csv`), and the project's own checks (SLVT share, four-state simulation, scan shift simulation, Gray bus and clock tree reports at SS and FF, utilization, and each check's bad input), failing at the end where any failed |
+| `make prove-script-port` | The proof that the script memory port never makes two accesses on consecutive cycles, and its broken copy, which must fail |
+| `make signoff` | The whole flow, a full sign-off run with `--record -j 5` (its figures into `runs/signoff.csv`), and the project's own checks (SLVT share, four-state simulation, scan shift simulation, Gray bus and clock tree reports at SS and FF, utilization, the script memory port proof, and each check's bad input), failing at the end where any failed |
 
 The design has one level, so flat timing across a hierarchy does not
 apply to it. The constraints set no slew limit on clock paths, so there is
