@@ -110,11 +110,6 @@ from = ["tx_rst_n"]
 to = ["u_tx_rst_seen_sync.stage1"]
 reason = "transmit reset seen in core_clk through a plain two-stage synchronizer, which takes the link down"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["gen_lane[*].u_tx_lane.rd_ptr[4]", "gen_lane[*].u_tx_lane.wr_ptr[4]"]
-reason = "top bit of a transmit FIFO Gray pointer: it equals the binary pointer's top bit, and synthesis merges the two registers under the binary name (lane 10 in run-13), so the synchronizer's first stage is fed from the pointer register itself"
-
 # Lockup latches of the scan chains
 [[allow]]
 what = "latch"
