@@ -251,7 +251,11 @@ builds only the 16 lane trees.
   their leaf buffer in run-16, and the worst clock pin slew at TT (71.7 ps
   against 60 ps) was there. On run-16's placement the split gives core_clk
   562 leaves and brings the farthest register within 13.1 um of its leaf.
-  The same applies to the cfg_clk and tx_clk trees.
+  The same applies to the cfg_clk and tx_clk trees. In run-17 this took
+  the worst clock pin slew at TT to 34.0 ps, but both halves of a split
+  group hang on the branch above, so 20 of the 64 third-level branch
+  buffers drove 9 to 14 leaves instead of 8, and core_clk's insertion
+  rose to 363.8 ps and its skew to 108.6 ps at SS.
 * cfg_clk has the same kind of tree with levels of four and four, behind
   a chain of ten BUFx4f beside its mux that puts its registers among
   core_clk's. The chain is SLVT like the trees. An LVT chain matched at SS

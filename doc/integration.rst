@@ -46,9 +46,11 @@ Clocks
      - Tester
      - 100 MHz, shift mode only.
 
-The block's clock insertion, from the pin to the registers on run-16's
-routed and extracted trees, is the figure to balance the four ports and
-their neighbours with:
+The block's clock insertion, from the pin to the registers and macros on
+run-17's routed and extracted trees (release 1.0), is the figure to
+balance the four ports and their neighbours with. Note that core_clk's
+insertion and skew at SS are over the specification's 350 ps and 80 ps
+in this release (a known limit, below):
 
 .. list-table::
    :header-rows: 1
@@ -57,17 +59,17 @@ their neighbours with:
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
    * - core_clk
-     - 271.3 to 343.8
-     - 179.4 to 251.8
+     - 255.2 to 363.8
+     - 166.7 to 270.4
    * - cfg_clk
-     - 312.0 to 329.4
-     - 201.6 to 216.1
+     - 306.2 to 335.1
+     - 194.5 to 219.6
    * - rx_clk[k]
-     - 133.1 to 188.3 (each lane within 14.3)
-     - at most 106.0 (each lane within 11.9)
+     - 134.8 to 186.3 (each lane within 12.7)
+     - 73.5 to 105.2 (each lane within 10.6)
    * - tx_clk
-     - 185.8 to 210.9
-     - 129.9 to 154.1
+     - 168.1 to 233.0
+     - 115.7 to 178.9
 
 Port budgets by mode:
 
@@ -110,7 +112,7 @@ Test
 In shift mode, drive ``scan_mode`` and ``scan_en`` high. Every functional
 clock then comes from ``scan_clk`` and the reset synchronizers are
 bypassed. Chains run from ``scan_in[k]`` to ``scan_out[k]``, 16 chains
-balanced to within one flop of each other (1,079 flops each in run-13),
+balanced to within one flop of each other (1,088 or 1,089 flops each in run-17, 17,422 in all),
 with a lockup latch wherever a chain changes clock domain.
 Hold ``scan_mode`` low in functional operation.
 
@@ -140,10 +142,10 @@ normally through SI). Each lane k holds 93 of them, 1,488 in the block.
 Power and IR drop
 -----------------
 
-On the bench's sustained workload at SS the block draws 99.6 mW, with
+On the bench's sustained workload the block draws 101.1 mW (run-17), with
 44 mW of it taken as the macros' power (4, 2.5 and 1.5 mW for each
-256x128, 256x64 and 256x32 macro). Its own static IR drop is 2.01% on VDD
-and 1.87% on VSS (run-16). The limit of 3% is shared between the levels,
+256x128, 256x64 and 256x32 macro). Its own static IR drop is 2.08% on VDD
+and 2.12% on VSS (run-17). The limit of 3% is shared between the levels,
 because the drops add, so the top level's grid has about 1% left to the
 bumps. The SRAMs are fakeram models with a typical view only, so every
 figure that involves them (their timing with a 10% derate, their power)
@@ -156,8 +158,12 @@ Known limits
   about 0.85 of full rate (0.854 by the specification's count, 0.900
   measured by the testbench on lanes 0 and 11). Unshifted traffic
   sustains 32 GB/s.
-* The block is not signed off. The open items are in the README and in
-  ``signoff/pending``.
+* The block is not signed off. Release 1.0 misses setup at SS by 6.8 ps
+  on three endpoints of the flit CRC path and the slew limit at SS on 8
+  pins, and its core_clk tree is over the specification's insertion and
+  skew (363.8 ps and 108.6 ps at SS). Budget the core_clk insertion
+  above when you balance the ports. Every open item is in the README and
+  in ``signoff/pending``.
 
 Software
 --------
@@ -248,9 +254,8 @@ insertion, and your tree must allow for it. The timing models follow
   insertion to it. The bound holds inside the block; treat the resets as
   asynchronous at the top.
 
-In run-16's views the latest clock-to-output of every output but one
-agrees with the block within 5 ps at each corner; at ``s_axi_arready`` the
-model is 6.3 to 9.0 ps later than the block. Each comparison, with every
+In run-17's views the latest clock-to-output of every output agrees with
+the block within 1.7 ps at each corner in both modes. Each comparison, with every
 port that differs by more than 5 ps, is in
 ``build/handoff/d2dx_port_MODE_CORNER_model_check.txt``.
 
