@@ -286,7 +286,7 @@ and macros; utilization is over the L-shaped core (48,476 um2).
      - 27,007 at placement (55.7%)
    * - run-17
      - main from a clean clone, stages at ``c04d6f3``, sign-off at
-       ``f2362e9`` (``release_run.rst``); release 1.0
+       ``f2362e9`` (``release_run.rst``); release 1.0 is ``00da358``
      - GDS
      - 0 after the post-route sizing on the flow's extraction, -6.8 at
        sign-off

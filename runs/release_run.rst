@@ -1,6 +1,9 @@
 Run-17: release 1.0 from a clean checkout
 =========================================
 
+Release 1.0 is commit ``00da358`` (tag ``release-1.0``), whose README,
+``runs/`` and ``signoff/pending`` give this run's figures.
+
 Run-17 is ``make final`` and then ``make signoff`` on a fresh clone of
 main with ``build/`` linked to a cache folder, at 8 threads through the
 tree stage and 12 for routing and finishing. Every stage ran with the
