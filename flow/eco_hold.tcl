@@ -51,20 +51,73 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Size up the drivers of nets over the slew limit
+# Timing repair at global route adds buffers with no slew check of its own.
+# In run-17 a BUFx2 driving 10 loads over 50 um and a BUFx3 across 98 by
+# 102 um left 8 pins at up to 344.9 ps at SS against 320 ps, and a
+# repair_design here stopped on RSZ-0074 in a trial on run-16's route. A
+# cell of the same function with at least twice the drive needs no new cell
+# (BUFx2 to BUFx4 and BUFx3 to BUFx6f cleared all 8 on run-17's extraction).
+proc drive_strength {name} {
+  if {[regexp {x([0-9]+)(p([0-9]+))?f?_ASAP7} $name -> whole - fraction]} {
+    return [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+  }
+  return 0
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -format end
+set slew_report [sta::redirect_string_end]
+set slew_drivers [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+puts "eco: [dict size $slew_drivers] drivers of nets over the slew limit"
+foreach name [dict keys $slew_drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set function [regsub {x[0-9p]+f?_ASAP7_75t_.*$} $master {}]
+  set flavour [regsub {^.*_ASAP7_75t_} $master {}]
+  set strength [drive_strength $master]
+  set best ""
+  set best_strength inf
+  foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$flavour] {
+    set candidate [get_name $cell]
+    set candidate_strength [drive_strength $candidate]
+    if {[regsub {x[0-9p]+f?_ASAP7_75t_.*$} $candidate {}] eq $function
+        && $candidate_strength >= 2 * $strength && $candidate_strength < $best_strength} {
+      set best $candidate
+      set best_strength $candidate_strength
+    }
+  }
+  if {$best eq ""} {
+    puts "eco: no stronger cell for $name ($master) over the slew limit"
+    continue
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
+  puts "eco: $name sized from $master to $best for slew"
+}
+
 # Repair setup by sizing alone
 # The scan swap leaves every flop an SDFHx1, and the platform's don't-use
 # list bars the larger SDFH cells, so no flop could be sized for its load.
 # After the tree, u_tx_path.u_pipeline.beat_d[84] drove 19 fF of the flit
 # CRC's XOR tree at 246 ps of slew, 163 ps from clock to output at SS
 # (run-16). Sizing and threshold swaps need no new cells, and each resized
-# cell is freed for legalization below.
+# cell is freed for legalization below. The 10 ps margin covers the
+# difference to sign-off's extraction: run-17 ended at zero here and at
+# -6.8 ps in sign-off on the same path.
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
 report_worst_slack -max -digits 1
-if {[sta::worst_slack_cmd max] < 0} {
-  if {[catch {repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,vt_swap" -verbose} message]} {
+if {[sta::worst_slack_cmd max] < 10} {
+  if {[catch {repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,vt_swap" -verbose} message]} {
     puts "eco: setup repair stopped: $message"
   }
 }

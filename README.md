@@ -81,6 +81,12 @@ and FF, the script memory port proof and each check's bad input. The
 clock tree report fails on core_clk at SS and FF (above); every other
 clock passes.
 
+Main after release 1.0 carries one flow change that has not been routed:
+the post-route ECO (`flow/eco_hold.tcl`) sizes up the drivers of nets
+over the slew limit and sizes for setup with a 10 ps margin. The driver
+sizing cleared run-17's 8 slew pins in a timing session on its
+extraction; the setup margin has not been run.
+
 ## Closed and open
 
 Closed:
