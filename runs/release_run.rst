@@ -161,12 +161,37 @@ passed. The clock tree report failed on core_clk:
 
 At FF core_clk reads 270.4 ps and 103.6 ps of skew. Every rx_clk passes
 (at most 186.3 ps and 12.7 ps at SS). This is a regression from run-16
-(343.8 ps and 72.5 ps at SS) caused by the leaf split: both halves of a
-split group hang on the branch above, so 20 of the 64 third-level branch
-buffers now drive 9 to 14 leaves instead of 8. The latest register,
-``u_tx_path.u_pipeline.wdata[134]``, sits below ``core_clk_tree_3_1_3``
-with 11 leaves. Splitting a wide group one level up, so that every branch
-keeps its load, is the next change to the tree hook.
+(343.8 ps and 72.5 ps at SS). The earliest sink is the capture tag macro
+``u_capture.u_tag_b0`` at 255.2 ps (run-16: a capture data macro at
+271.3 ps) and the latest register ``u_tx_path.u_pipeline.wdata[134]``,
+below ``core_clk_tree_3_1_3``. The leaf split hangs both halves of a
+split group on the branch above, so 20 of the 64 third-level branch
+buffers drive 9 to 14 leaves instead of 8. Trial cts-q1 built the trees
+alone (no repair) on run-17's placement and timed them at SS with the M5
+wire estimate, with main's hook and with at most one split a branch (the
+widest group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - core_clk sinks (ps)
+     - tx_clk sinks (ps)
+   * - run-16's tree stage (no split)
+     - 263.3 to 337.3
+     - 185.5 to 205.5
+   * - main's hook (run-17), 561 core_clk leaves
+     - 263.1 to 341.3
+     - 183.1 to 237.1
+   * - at most one split a branch, 532 leaves
+     - 263.1 to 337.8
+     - 184.2 to 209.9
+
+At the tree stage the extra branch load costs core_clk 4 ps and tx_clk
+32 ps, so it explains only part of the 20 ps that run-17's routed
+core_clk tree gained over run-16's, and the 16 ps earlier macro. The rest
+has not been read. Limiting the split to one group a branch is not in
+main, because its effect on the clock pin slew after routing is unknown.
 
 Gray bus report, worst of the 64 buses:
 

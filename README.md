@@ -131,17 +131,19 @@ Open (each in `signoff/pending`):
 - Setup at SS, -6.8 ps on 3 endpoints from `u_tx_path.u_pipeline.beat_d`
   to `lane_write_word` (the flit CRC's XOR tree). The post-route ECO sized
   them to zero slack on the flow's extraction, which reads them a few ps
-  faster than sign-off's. The next change is a setup margin in that
-  sizing.
+  faster than sign-off's. Main's post-route ECO now sizes with a 10 ps
+  margin (not yet routed).
 - Slew: 8 pins over the 320 ps limit at SS (worst 344.9 ps), on two nets
   that timing repair at global route left with a BUFx2 and a BUFx3. Sizing
   those drivers up cleared all 8 in a timing session on run-17's
-  extraction (not routed); the next change puts that into the post-route
-  ECO.
+  extraction; main's post-route ECO now does that (not yet routed).
 - core_clk insertion 363.8 ps and skew 108.6 ps at SS, and skew 103.6 ps
-  at FF, in the project's clock tree report: splitting wide leaf groups, which fixed the clock pin slew,
-  loaded 20 of 64 branch buffers with 9 to 14 leaves instead of 8. The
-  next change splits a wide group one level up.
+  at FF, in the project's clock tree report (run-16: 343.8 ps and 72.5
+  ps). Splitting wide leaf groups, which fixed the clock pin slew, loads
+  20 of 64 branch buffers with 9 to 14 leaves instead of 8, but at the
+  tree stage that costs only 4 ps (trial cts-q1 in
+  `runs/release_run.rst`); most of the 20 ps that the routed tree gained
+  over run-16 is not yet explained.
 - Three mutants survive (27 of 30 caught, bar 26). The control draw is
   caught whole (20 of 20, bar 14) since the partner run breaks the status
   word on each lane alone, which catches the status word test of lane 12
