@@ -1,7 +1,7 @@
 Run-17: release 1.0 from a clean checkout
 =========================================
 
-Release 1.0 is commit ``00da358`` (tag ``release-1.0``), whose README,
+Release 1.0 is commit ``00da358``, whose README,
 ``runs/`` and ``signoff/pending`` give this run's figures.
 
 Run-17 is ``make final`` and then ``make signoff`` on a fresh clone of

@@ -10,8 +10,8 @@ in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 
 ![Run-17 after the clock tree: lane regions along the south edge and up the notch's west side, replay and script macros in the north-west, capture in the north-east, hub logic between them](runs/floorplan_small.png)
 
-The design is **not signed off**. Release 1.0 is commit `00da358` (tag
-`release-1.0`): its figures come from run-17, one `make signoff` from a
+The design is **not signed off**. Release 1.0 is commit `00da358`: its
+figures come from run-17, one `make signoff` from a
 clean clone of main.
 The flow routed the design to GDS with no router violation, and `signoff
 run signoff/d2dx_port.toml --record -j 5` ended with `SIGNOFF OPEN
