@@ -148,7 +148,12 @@ proc split_sinks {sinks parts} {
 # it. Run-16's leaf core_clk_tree_3_1_0_7 drove a column of registers and
 # a few 22 to 28 um away, whose clock pins had 71.7 ps of slew at TT
 # against 60 ps. Returns the group whole when it is narrow enough.
+# Only the widest group of each branch may split. Run-17 split every wide
+# group, and the 20 branches left with 9 to 14 leaves took up to 59 ps to
+# their leaves' outputs on the extracted route, against 26 ps for a branch
+# of eight, which put core_clk's latest register 20 ps behind run-16's.
 set ::leaf_spread_um 20
+set ::leaf_may_split 0
 proc split_wide_leaf {sinks} {
   set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
@@ -184,7 +189,8 @@ proc split_wide_leaf {sinks} {
 # quarter of core_clk came about 20 ps behind the other three (cts-t4). Masters go by level, root first. The levels are
 # recorded so that macro clocks can join the tree above the leaves.
 proc build_tree {name sinks fanouts masters input {level 0}} {
-  if {$level == [llength $fanouts] && [llength $sinks] > 1} {
+  if {$level == [llength $fanouts] && [llength $sinks] > 1 && $::leaf_may_split} {
+    set ::leaf_may_split 0
     set parts [split_wide_leaf $sinks]
     if {[llength $parts] == 2} {
       build_tree ${name}_n [lindex $parts 0] $fanouts $masters $input $level
@@ -211,8 +217,26 @@ proc build_tree {name sinks fanouts masters input {level 0}} {
     }
     return
   }
+  # Mark the widest leaf group of the branch
+  set groups [split_sinks $sinks [lindex $fanouts $level]]
+  set widest -1
+  if {$level + 1 == [llength $fanouts]} {
+    set widest_spread [ord::microns_to_dbu $::leaf_spread_um]
+    set index 0
+    foreach group $groups {
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$spread > $widest_spread} {
+        set widest $index
+        set widest_spread $spread
+      }
+      incr index
+    }
+  }
   set index 0
-  foreach group [split_sinks $sinks [lindex $fanouts $level]] {
+  foreach group $groups {
+    set ::leaf_may_split [expr {$index == $widest}]
     build_tree ${name}_$index $group $fanouts $masters $output [expr {$level + 1}]
     incr index
   }
@@ -405,14 +429,24 @@ foreach entry $replay_buffers {
 # levels, so a gate on a leaf net would clock its macros far behind the
 # registers. Each gate gets a buffer beside the repeater and one beside
 # the gate, so that the long run between them stays off the tree's nets.
+# Two more buffers beside the repeater delay the banks by about 30 ps. In
+# run-17 the placer put capture bank 0's gate beside u_capture.u_tag_b0,
+# whose clock then came 108.6 ps before the latest register at SS. The
+# macros' own paths had 49 ps of setup and 87 ps of hold slack or more,
+# and one buffer moved them 14.7 ps later at the tree stage (cts-q2).
 set feed_offset 1
 foreach entry $core_gates {
   lassign $entry iterm x y
   set gate_name [[$iterm getInst] getName]
-  set feed [clock_buffer ${gate_name}_feed $::leaf_master $repeat_x \
-    [expr {$repeat_y + $feed_offset * [ord::microns_to_dbu 1.08]}] $core_repeat]
+  set feed_y [expr {$repeat_y + $feed_offset * [ord::microns_to_dbu 1.08]}]
+  set feed [clock_buffer ${gate_name}_feed $::leaf_master $repeat_x $feed_y $core_repeat]
+  set delay $feed
+  foreach stage {1 2} {
+    set delay [clock_buffer ${gate_name}_delay_$stage $::leaf_master \
+      [expr {$repeat_x + $stage * [ord::microns_to_dbu 3]}] $feed_y $delay]
+  }
   $iterm disconnect
-  $iterm connect [clock_buffer ${gate_name}_local $::leaf_master $x [expr {$y + [ord::microns_to_dbu 1.08]}] $feed]
+  $iterm connect [clock_buffer ${gate_name}_local $::leaf_master $x [expr {$y + [ord::microns_to_dbu 1.08]}] $delay]
   incr feed_offset
   puts [format "cts: %-36s clock from %s" $gate_name [$feed getName]]
 }
