@@ -68,9 +68,11 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators -format end
 set slew_report [sta::redirect_string_end]
 set slew_drivers [dict create]
+set slew_nets [dict create]
 foreach line [split $slew_report "\n"] {
-  if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+  if {[regexp {^\s*(\S+/\S+)\s+(\S+)\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name limit]} {
     set net [get_nets -of_objects [get_pins $pin_name]]
+    dict set slew_nets [get_full_name $net] $limit
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
       dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
@@ -100,6 +102,71 @@ foreach name [dict keys $slew_drivers] {
   }
   replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
   puts "eco: $name sized from $master to $best for slew"
+}
+
+# Buffer the far loads of sized nets still near the slew limit
+# Sizing cannot shorten a wire. In run-18 the BUFx4 _086191_ at x = 26.7 um
+# drove one load beside it and six 103 to 115 um east, whose pins read
+# 347 ps at SS against 320 ps, and a BUFx8 there still read 318.3 ps. A
+# net that stays over 80% of its limit after sizing, the margin of the
+# repair at placement, gets a buffer halfway to its far loads' centre, so
+# that each half of the wire carries about a quarter of its delay. Loads
+# more than half the farthest load's distance from the driver count as
+# far.
+set long_nets {}
+foreach {name limit} $slew_nets {
+  set net [get_nets $name]
+  set worst 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  puts [format "eco: %s reads %.1f ps after sizing, limit %s ps" $name $worst $limit]
+  if {$worst > 0.8 * $limit} {
+    lappend long_nets $name $net
+  }
+}
+set repeater_index 0
+foreach {name net} $long_nets {
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    puts "eco: $name has no driving cell pin"
+    continue
+  }
+  set driver_iterm [$block findITerm [get_full_name $driver]]
+  lassign [$driver_iterm getAvgXY] - driver_x driver_y
+  set loads {}
+  set farthest 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[$block findITerm [get_full_name $load]] getAvgXY] - x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend loads [list $load $x $y $distance]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach entry $loads {
+    lassign $entry load x y distance
+    if {$distance * 2 > $farthest} {
+      lappend far $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set count [llength $far]
+  if {!$count} {
+    puts "eco: $name has every load at its driver"
+    continue
+  }
+  set repeater_x [ord::dbu_to_microns [expr {($driver_x + $sum_x / $count) / 2}]]
+  set repeater_y [ord::dbu_to_microns [expr {($driver_y + $sum_y / $count) / 2}]]
+  set flavour [regsub {^.*_ASAP7_75t_} [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name] {}]
+  set repeater [get_lib_cells */BUFx4f_ASAP7_75t_$flavour]
+  insert_buffer -buffer_cell [lindex $repeater 0] -load_pins $far -location [list $repeater_x $repeater_y] \
+    -buffer_name eco_slew_$repeater_index -net_name eco_slew_${repeater_index}_net
+  puts [format "eco: %s buffered at (%.1f, %.1f) um for %d of %d loads, the farthest %.1f um away" \
+    $name $repeater_x $repeater_y $count [llength $loads] [ord::dbu_to_microns $farthest]]
+  incr repeater_index
 }
 
 # Repair setup by sizing alone
