@@ -251,11 +251,13 @@ builds only the 16 lane trees.
   their leaf buffer in run-16, and the worst clock pin slew at TT (71.7 ps
   against 60 ps) was there. On run-16's placement the split gives core_clk
   562 leaves and brings the farthest register within 13.1 um of its leaf.
-  The same applies to the cfg_clk and tx_clk trees. In run-17 this took
-  the worst clock pin slew at TT to 34.0 ps, but both halves of a split
-  group hang on the branch above, so 20 of the 64 third-level branch
-  buffers drove 9 to 14 leaves instead of 8, and core_clk's insertion
-  rose to 363.8 ps and its skew to 108.6 ps at SS.
+  The same applies to the cfg_clk and tx_clk trees. Both halves of a
+  split group hang on the branch above, so only the widest group of each
+  branch may split, and a branch drives eight or nine leaves. In run-17,
+  which split every wide group, 20 of the 64 third-level branches drove 9
+  to 14 leaves, whose last stage took up to 59 ps on the extracted route
+  against 26 ps with eight, and core_clk's insertion rose to 363.8 ps at
+  SS. With one split a branch, run-18 reads 344.9 ps.
 * cfg_clk has the same kind of tree with levels of four and four, behind
   a chain of ten BUFx4f beside its mux that puts its registers among
   core_clk's. The chain is SLVT like the trees. An LVT chain matched at SS
@@ -284,8 +286,12 @@ builds only the 16 lane trees.
   hang on the nearest tree buffer two levels above the leaves. A capture
   or script bank's buffers hang on one driver beside the bank's clock
   gate. Gate, driver and pin buffer take 110 to 150 ps at SS, so each gate
-  is fed from the repeater, through one buffer beside the repeater and one
-  beside the gate.
+  is fed from the repeater, through three buffers beside the repeater and
+  one beside the gate. The two extra buffers put the gated macros about
+  30 ps later, among the registers. Without them capture bank 0's gate,
+  which the placer sets beside ``u_capture.u_tag_b0``, clocked that macro
+  108.6 ps before the latest register at SS (run-17; run-18 with them:
+  280.3 ps, against 344.9 ps).
 * Tree wires are estimated with M5's resistance, and clock nets route on
   M4 to M7.
 * After the tree, the constraints are read again, so that port budgets

@@ -47,10 +47,9 @@ Clocks
      - 100 MHz, shift mode only.
 
 The block's clock insertion, from the pin to the registers and macros on
-run-17's routed and extracted trees (release 1.0), is the figure to
-balance the four ports and their neighbours with. Note that core_clk's
-insertion and skew at SS are over the specification's 350 ps and 80 ps
-in this release (a known limit, below):
+run-18's routed and extracted trees, is the figure to balance the four
+ports and their neighbours with. Every clock meets the specification's
+350 ps of insertion and 80 ps of skew at both corners:
 
 .. list-table::
    :header-rows: 1
@@ -59,17 +58,17 @@ in this release (a known limit, below):
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
    * - core_clk
-     - 255.2 to 363.8
-     - 166.7 to 270.4
+     - 279.9 to 344.9
+     - 182.7 to 257.1
    * - cfg_clk
-     - 306.2 to 335.1
-     - 194.5 to 219.6
+     - 298.2 to 319.8
+     - 190.0 to 207.9
    * - rx_clk[k]
-     - 134.8 to 186.3 (each lane within 12.7)
-     - 73.5 to 105.2 (each lane within 10.6)
+     - 132.4 to 182.4 (each lane within 14.2)
+     - 72.3 to 102.2 (each lane within 12.0)
    * - tx_clk
-     - 168.1 to 233.0
-     - 115.7 to 178.9
+     - 171.0 to 202.8
+     - 118.8 to 148.9
 
 Port budgets by mode:
 
@@ -112,7 +111,7 @@ Test
 In shift mode, drive ``scan_mode`` and ``scan_en`` high. Every functional
 clock then comes from ``scan_clk`` and the reset synchronizers are
 bypassed. Chains run from ``scan_in[k]`` to ``scan_out[k]``, 16 chains
-balanced to within one flop of each other (1,088 or 1,089 flops each in run-17, 17,422 in all),
+balanced to within one flop of each other (1,088 or 1,089 flops each in run-18, 17,422 in all),
 with a lockup latch wherever a chain changes clock domain.
 Hold ``scan_mode`` low in functional operation.
 
@@ -142,10 +141,10 @@ normally through SI). Each lane k holds 93 of them, 1,488 in the block.
 Power and IR drop
 -----------------
 
-On the bench's sustained workload the block draws 101.1 mW (run-17), with
+On the bench's sustained workload the block draws 100.4 mW (run-18), with
 44 mW of it taken as the macros' power (4, 2.5 and 1.5 mW for each
-256x128, 256x64 and 256x32 macro). Its own static IR drop is 2.08% on VDD
-and 2.12% on VSS (run-17). The limit of 3% is shared between the levels,
+256x128, 256x64 and 256x32 macro). Its own static IR drop is 2.14% on VDD
+and 2.18% on VSS (run-18). The limit of 3% is shared between the levels,
 because the drops add, so the top level's grid has about 1% left to the
 bumps. The SRAMs are fakeram models with a typical view only, so every
 figure that involves them (their timing with a 10% derate, their power)
@@ -158,11 +157,11 @@ Known limits
   about 0.85 of full rate (0.854 by the specification's count, 0.900
   measured by the testbench on lanes 0 and 11). Unshifted traffic
   sustains 32 GB/s.
-* The block is not signed off. Release 1.0 misses setup at SS by 6.8 ps
-  on three endpoints of the flit CRC path and the slew limit at SS on 8
-  pins, and its core_clk tree is over the specification's insertion and
-  skew (363.8 ps and 108.6 ps at SS). Budget the core_clk insertion
-  above when you balance the ports. Every open item is in the README and
+* The block is not signed off. Run-18 misses the slew limit on 6 pins of
+  one net in both modes at every corner (347.0 ps at SS against 320 ps).
+  The slew comes from the net's 115 um wire, which sizing its driver did
+  not mend. Timing, the clock
+  trees and every other check pass. Every open item is in the README and
   in ``signoff/pending``.
 
 Software
@@ -254,8 +253,10 @@ insertion, and your tree must allow for it. The timing models follow
   insertion to it. The bound holds inside the block; treat the resets as
   asynchronous at the top.
 
-In run-17's views the latest clock-to-output of every output agrees with
-the block within 1.7 ps at each corner in both modes. Each comparison, with every
+In run-18's views the latest clock-to-output of every output agrees with
+the block within 1.8 ps at each corner in both modes, and the model's
+output hold is optimistic by up to 286.4 ps (``s_axi_arready``, func at
+SS). Each comparison, with every
 port that differs by more than 5 ps, is in
 ``build/handoff/d2dx_port_MODE_CORNER_model_check.txt``.
 

@@ -8,31 +8,30 @@ and capture of received beats. It is the flat block `d2dx_port`, written
 in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 1.0625 GHz core clock, with 16 fakeram macros.
 
-![Run-17 after the clock tree: lane regions along the south edge and up the notch's west side, replay and script macros in the north-west, capture in the north-east, hub logic between them](runs/floorplan_small.png)
+![Run-18 after the clock tree: lane regions along the south edge and up the notch's west side, replay and script macros in the north-west, capture in the north-east, hub logic between them](runs/floorplan_small.png)
 
-The design is **not signed off**. Release 1.0 is commit `00da358`: its
-figures come from run-17, one `make signoff` from a
-clean clone of main.
-The flow routed the design to GDS with no router violation, and `signoff
-run signoff/d2dx_port.toml --record -j 5` ended with `SIGNOFF OPEN
-d2dx_port (not signed off): 25 passed; open: slack, electrical`. Setup at
-SS misses by 6.8 ps on 3 endpoints and 8 pins are over the slew limit at
-SS. Of the project's own checks, the clock tree report fails on core_clk
-(363.8 ps of insertion and 108.6 ps of skew at SS against 350 and 80).
-Every miss stands in `signoff/pending` with its figure and cause. The
-record is `runs/release_run.rst`; `runs/floorplan.png` is the full
-floorplan picture with its legend and `runs/layout_final.png` the routed
-GDS. The hand-off views are built from run-17's database.
+The design is **not signed off**. Its figures come from run-18, `make
+final` and then `make signoff` on a clean clone of main, whose stages ran
+with the flow files of `277b956` and whose sign-off ran at `5854173`
+(which changes only `signoff/pending`). The flow routed the design to GDS
+with no router violation, and `signoff run signoff/d2dx_port.toml
+--record -j 5` ended with `SIGNOFF OPEN d2dx_port (not signed off): 26
+passed; open: electrical`. Setup, hold and the clock trees now pass. Six
+pins of one net stay over the slew limit in both modes at every corner
+(347.0 ps at SS against 320 ps), because its driver stands up to 115 um
+from its loads. The miss stands in `signoff/pending` with its
+figure and cause. The record is `runs/tree_balance.rst`;
+`runs/floorplan.png` is the full floorplan picture with its legend and
+`runs/layout_final.png` the routed GDS. The hand-off views are built from
+run-18's database.
 
-Run-17's stages ran with the flow files of `c04d6f3`. Sign-off and the
-own checks ran at `f2362e9`, which changes no file that a flow stage
-reads. The commits after it up to release 1.0 change only documents,
-`runs/` and one row of the project's own in `signoff/pending`, none of
-which a stage or a sign-off check reads as input.
+Release 1.0 (commit `00da358`) carries run-17's figures and misses setup
+by 6.8 ps and the core_clk tree targets, which run-18 meets. Main after
+run-18 carries one flow change that has not been routed (below).
 
 ## Targets and results
 
-Figures come from run-17. Sign-off's figures are in `runs/signoff.csv`.
+Figures come from run-18. Sign-off's figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,46 +45,45 @@ Figures come from run-17. Sign-off's figures are in `runs/signoff.csv`.
 | Die area | at most 67,670 um2 | 67,669.9 um2 (319.68 x 211.68 um) | sign-off goals |
 | Scan chains | 16, balanced to within one flop | 1,088 or 1,089 flops each (17,422 in all), 41 lockup latches | scan shift simulation, floorplan check |
 | Utilization over the L-shaped core | 52% +- 6 | 56.1% at placement, 57.2% routed (cells and macros) | `scripts/utilization.py` |
-| Setup slack, extracted, SS | not negative | -6.8 ps on 3 of 36,284 endpoints (`u_tx_path.u_pipeline.beat_d` to `lane_write_word`); TT +139.1 ps, FF +205.5 ps | sign-off slack |
-| Hold slack, extracted | not negative | +6.0 ps (FF), func and shift at SS, TT and FF | sign-off slack |
-| Slew and capacitance | Liberty's and the SDC's limits | 8 pins over the slew limit at SS (worst 344.9 ps against 320); TT, FF and capacitance pass | sign-off electrical |
-| Detailed routing violations | none | 0 after 8 iterations, and 0 after the post-route ECO | flow, sign-off routing |
+| Setup slack, extracted, SS | not negative | +5.0 ps (func); TT +134.7 ps, FF +201.7 ps | sign-off slack |
+| Hold slack, extracted | not negative | +6.2 ps (FF), func and shift at SS, TT and FF | sign-off slack |
+| Slew and capacitance | Liberty's and the SDC's limits | 6 pins of net `_037456_` over the slew limit in both modes at SS, TT and FF (347.0, 331.6 and 327.0 ps against 320) (**miss**); capacitance passes | sign-off electrical |
+| Detailed routing violations | none | 0 after 7 iterations, and 0 after the post-route ECO | flow, sign-off routing |
 | DRC and LVS | no class of error beyond a stock block's | pass | sign-off drc, lvs |
-| Static IR drop | at most 3% | VDD 2.08%, VSS 2.12% at 101.1 mW | sign-off ir |
-| core_clk insertion and skew | 350 ps, 80 ps | 363.8 ps, 108.6 ps at SS; 270.4 ps, 103.6 ps at FF (**miss**) | clock tree report, extracted |
-| cfg_clk insertion and skew | 350 ps, 80 ps | 335.1 ps, 28.9 ps at SS; 219.6 ps, 25.1 ps at FF | same |
-| rx_clk insertion and skew | 350 ps, 80 ps | at most 186.3 ps and 12.7 ps at SS | same |
-| tx_clk insertion | 350 ps | 233.0 ps at SS, 178.9 ps at FF | same |
-| Clock pin slew | 60 ps at TT | 34.0 ps | sign-off clocks |
+| Static IR drop | at most 3% | VDD 2.14%, VSS 2.18% at 100.4 mW | sign-off ir |
+| core_clk insertion and skew | 350 ps, 80 ps | 344.9 ps, 65.0 ps at SS; 257.1 ps, 74.4 ps at FF | clock tree report, extracted |
+| cfg_clk insertion and skew | 350 ps, 80 ps | 319.8 ps, 21.6 ps at SS; 207.9 ps, 17.9 ps at FF | same |
+| rx_clk insertion and skew | 350 ps, 80 ps | at most 182.4 ps and 14.2 ps at SS | same |
+| tx_clk insertion | 350 ps | 202.8 ps at SS, 148.9 ps at FF | same |
+| Clock pin slew | 60 ps at TT | 34.0 ps, both modes | sign-off clocks |
 | Port registers' clock arrival | 5% of the period from the mean | passes | sign-off clocks |
-| Gray bus launch to first stage | at most 600 ps | 64 of 64 buses pass, worst 214.3 ps at SS | Gray bus report, extracted |
-| Gray bus arrival spread | at most 120 ps | 64 of 64 buses pass, worst 95.7 ps at SS, 47.8 ps at FF | same |
-| SLVT share | at most 35% of cells | 8.76% of 96,778 cells | SLVT check |
+| Gray bus launch to first stage | at most 600 ps | 64 of 64 buses pass, worst 215.3 ps at SS | Gray bus report, extracted |
+| Gray bus arrival spread | at most 120 ps | 64 of 64 buses pass, worst 96.8 ps at SS, 37.1 ps at FF | same |
+| SLVT share | at most 35% of cells | 8.71% of 96,778 cells | SLVT check |
 
-## Sign-off of run-17
+## Sign-off of run-18
 
 | Check | Verdict | Figure |
 |---|---|---|
 | design, bench, coverage, mutants, gatesim, goals | pass | bench 34 of 34, gatesim 24 of 24 |
-| size, structure, equiv, rtl, crossings, placement, macros, grid, power, parasitics, corners | pass | 101.1 mW on the workload; rtl 7 of 7 in the full run |
-| routing, drc, lvs, ir | pass | IR VDD 2.08%, VSS 2.12% |
-| sdc, constrained, exceptions, clocks | pass | clock pin slew at TT 34.0 ps |
-| slack | open | setup func SS -6.8 ps on 3 endpoints |
-| electrical | open | 8 pins over the slew limit at SS |
-| lock, frozen, antenna, rebuilt, levels, faults, record | not applicable | lock is compared only beside the locked files; 16 figures written to `runs/signoff.csv` |
+| size, structure, equiv, rtl, crossings, placement, macros, grid, power, parasitics, corners | pass | 100.4 mW on the workload; rtl 7 of 7 |
+| routing, drc, lvs, ir | pass | IR VDD 2.14%, VSS 2.18% |
+| sdc, constrained, exceptions, clocks, slack | pass | setup +5.0 ps, hold +6.2 ps |
+| electrical | open | 6 pins of one net over the slew limit |
+| lock, frozen, antenna, rebuilt, levels, faults, record | not applicable | lock is compared only beside the locked files; figures written to `runs/signoff.csv` |
 
-The project's own checks in the same `make signoff` passed except the
-clock tree report: the scan shift simulation through all 16 chains, the
-four-state simulation, SLVT share, utilization, the Gray bus report at SS
-and FF, the script memory port proof and each check's bad input. The
-clock tree report fails on core_clk at SS and FF (above); every other
-clock passes.
+The project's own checks in the same `make signoff` all passed (exit 0):
+the scan shift simulation through all 16 chains, the four-state
+simulation, SLVT share, utilization, the Gray bus and clock tree reports
+at SS and FF, the script memory port proof, and each check's bad input.
 
-Main after release 1.0 carries one flow change that has not been routed:
-the post-route ECO (`flow/eco_hold.tcl`) sizes up the drivers of nets
-over the slew limit and sizes for setup with a 10 ps margin. The driver
-sizing cleared run-17's 8 slew pins in a timing session on its
-extraction; the setup margin has not been run.
+Main after run-18 carries one flow change that has not been routed. The
+post-route ECO (`flow/eco_hold.tcl`) now also gives a net that stays above
+80% of its slew limit after its driver is sized a buffer halfway to its
+far loads. In a session on run-18's routed database the step sized
+`_086191_` to BUFx8 (318.3 ps, within 2 ps of the limit) and placed the
+buffer at (82.1, 173.9) um for 6 of its 7 loads. Its legalization,
+reroute and sign-off have not run.
 
 ## Closed and open
 
@@ -114,36 +112,30 @@ Closed:
   the scan shift simulation on the final netlist.
 - Floorplan, power grid, placement, clock trees, routing and the
   post-route ECO, all as scripts in `flow/` that `make` runs from a clean
-  checkout. Run-17 routed with no overflow and no router violation, and
+  checkout. Run-18 routed with no overflow and no router violation, and
   sign-off's routing, drc, lvs, ir, crossings and rtl checks pass on it.
-- Hold in both modes at every corner, the chain heads' setup and the
-  clock pin slew at TT, each fixed at its cause (`runs/release_run.rst`).
-- Static IR drop: VDD 2.08%, VSS 2.12%.
+- Setup and hold in both modes at every corner (run-18: +5.0 ps setup at
+  SS after the post-route ECO's 10 ps sizing margin, +6.2 ps hold at FF).
+- Clock trees: every clock within 350 ps of insertion and 80 ps of skew at
+  SS and FF on the extracted route (run-18, `runs/tree_balance.rst`), and
+  the clock pin slew at TT.
+- Static IR drop: VDD 2.14%, VSS 2.18%.
 - Gray bus report: all 64 buses at SS and FF on the final layout.
 - Hand-off views: `make handoff` builds GDS, abstract LEF, netlist, SPEF,
   the SDC of each mode and timing models at SS, TT and FF for both modes
   from the final database, and reads each back (`make check-handoff`
-  shows each readback failing on a broken view). Run on run-17: the
-  models' latest clock-to-output is within 1.7 ps of the block's.
+  shows each readback failing on a broken view). Run on run-18: the
+  models' latest clock-to-output is within 1.8 ps of the block's.
 
 Open (each in `signoff/pending`):
 
-- Setup at SS, -6.8 ps on 3 endpoints from `u_tx_path.u_pipeline.beat_d`
-  to `lane_write_word` (the flit CRC's XOR tree). The post-route ECO sized
-  them to zero slack on the flow's extraction, which reads them a few ps
-  faster than sign-off's. Main's post-route ECO now sizes with a 10 ps
-  margin (not yet routed).
-- Slew: 8 pins over the 320 ps limit at SS (worst 344.9 ps), on two nets
-  that timing repair at global route left with a BUFx2 and a BUFx3. Sizing
-  those drivers up cleared all 8 in a timing session on run-17's
-  extraction; main's post-route ECO now does that (not yet routed).
-- core_clk insertion 363.8 ps and skew 108.6 ps at SS, and skew 103.6 ps
-  at FF, in the project's clock tree report (run-16: 343.8 ps and 72.5
-  ps). Splitting wide leaf groups, which fixed the clock pin slew, loads
-  20 of 64 branch buffers with 9 to 14 leaves instead of 8, but at the
-  tree stage that costs only 4 ps (trial cts-q1 in
-  `runs/release_run.rst`); most of the 20 ps that the routed tree gained
-  over run-16 is not yet explained.
+- Slew: 6 pins of net `_037456_` over the 320 ps limit in both modes at
+  every corner (347.0 ps at SS). Its driver stands 103 to 115 um from six
+  of its seven loads, so the slew comes from the wire. The post-route
+  ECO's driver sizing, the second attempt after the 20% slew margin at
+  placement and global route, cleared run-17's two nets (8 pins) and five
+  other nets of run-18, but not this one. Main's post-route ECO now
+  buffers such a net halfway to its far loads (not yet routed).
 - Three mutants survive (27 of 30 caught, bar 26). The control draw is
   caught whole (20 of 20, bar 14) since the partner run breaks the status
   word on each lane alone, which catches the status word test of lane 12
@@ -166,7 +158,7 @@ Open (each in `signoff/pending`):
   timing.
 - Hold repair after the tree and at global route stops at its buffer
   bound on scan_out ports, where it adds a buffer at each iteration
-  without moving the endpoint (run-17 stopped there after 1,017 buffers
+  without moving the endpoint (run-18 stopped there after 1,017 buffers
   after the tree and 516 at global route).
 
 ## Using the repository
