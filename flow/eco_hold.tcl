@@ -125,6 +125,21 @@ foreach {name limit} $slew_nets {
     lappend long_nets $name $net
   }
 }
+
+# Note the rows, which leave out macros, their halos and the notch
+proc in_rows {rows x y} {
+  foreach box $rows {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [$row getBBox]
+}
+
 set repeater_index 0
 foreach {name net} $long_nets {
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
@@ -158,8 +173,33 @@ foreach {name net} $long_nets {
     puts "eco: $name has every load at its driver"
     continue
   }
-  set repeater_x [ord::dbu_to_microns [expr {($driver_x + $sum_x / $count) / 2}]]
-  set repeater_y [ord::dbu_to_microns [expr {($driver_y + $sum_y / $count) / 2}]]
+
+  # Move the repeater along its line to the nearest row
+  # Halfway can fall on a macro. Run-18's net _037456_ had its middle on the
+  # west edge of u_replay.u_ram_b1_lo, which puts the repeater 19 um from
+  # the nearest site, beyond the legalizer's vertical bound if the line
+  # were steeper.
+  set far_x [expr {double($sum_x) / $count}]
+  set far_y [expr {double($sum_y) / $count}]
+  set length [expr {hypot($far_x - $driver_x, $far_y - $driver_y)}]
+  set step [expr {[ord::microns_to_dbu 1] / max($length, 1.0)}]
+  set place ""
+  for {set k 0} {$k * $step < 0.5 && $place eq ""} {incr k} {
+    foreach t [list [expr {0.5 + $k * $step}] [expr {0.5 - $k * $step}]] {
+      set x [expr {round($driver_x + $t * ($far_x - $driver_x))}]
+      set y [expr {round($driver_y + $t * ($far_y - $driver_y))}]
+      if {[in_rows $rows $x $y]} {
+        set place [list $x $y]
+        break
+      }
+    }
+  }
+  if {$place eq ""} {
+    puts "eco: $name has no row on the line to its far loads"
+    continue
+  }
+  set repeater_x [ord::dbu_to_microns [lindex $place 0]]
+  set repeater_y [ord::dbu_to_microns [lindex $place 1]]
   set flavour [regsub {^.*_ASAP7_75t_} [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name] {}]
   set repeater [get_lib_cells */BUFx4f_ASAP7_75t_$flavour]
   insert_buffer -buffer_cell [lindex $repeater 0] -load_pins $far -location [list $repeater_x $repeater_y] \
