@@ -78,10 +78,14 @@ check-slvt:
 	openroad -python -exit scripts/slvt_share.py --expect-fail share tests/cases/slvt_over_limit.def
 	openroad -python -exit scripts/slvt_share.py --expect-fail flavour tests/cases/slvt_unknown_flavour.def
 
-# four-state run after reset on the final netlist, and one without the cfg reset, which must fail
+# four-state run after reset on the final netlist, and one without the cfg reset, which must fail;
+# then a four-state scan flush from power-up, and one a cycle short of the longest chain, which must fail
 check-fourstate:
 	scripts/fourstate_sim.sh --netlist $(RESULTS)/6_final.v --work $(BUILD)/fourstate
 	scripts/fourstate_sim.sh --netlist $(RESULTS)/6_final.v --work $(BUILD)/fourstate_bad --expect-fail +omit_reset=cfg
+	scripts/fourstate_sim.sh --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt --work $(BUILD)/fourstate_scan
+	scripts/fourstate_sim.sh --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt --work $(BUILD)/fourstate_scan_short \
+		--flush-short --expect-fail
 
 # flush every chain of the final netlist, then a chain file one flop short that must fail
 SCAN_SIM := $(BUILD)/scan_sim

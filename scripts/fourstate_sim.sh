@@ -8,13 +8,17 @@ FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 RESULTS=build/orfs/results/asap7/d2dx_port/base
 BENCH=tb/fourstate/d2dx_fourstate_tb.sv
 NETLIST=
+CHAINS=
+FLUSH_SHORT=0
 WORK=build/fourstate
 EXPECT_FAIL=0
 PLUSARGS=()
 
 usage() {
-  echo "usage: scripts/fourstate_sim.sh [--netlist FILE] [--work DIR] [--expect-fail] [+plusarg ...]"
+  echo "usage: scripts/fourstate_sim.sh [--netlist FILE] [--chains FILE [--flush-short]] [--work DIR] [--expect-fail] [+plusarg ...]"
   echo "  The netlist defaults to $RESULTS/6_final.v, or 1_2_yosys.v while there is no final one."
+  echo "  With a chain file, the run is a scan flush from power-up as long as the longest chain,"
+  echo "  or one cycle shorter with --flush-short, in place of the reset run."
   echo "  Plusargs go to the bench: +omit_reset=core|cfg|rx|tx, +reset_ns=N, +cycles=N."
 }
 
@@ -27,6 +31,8 @@ fail() {
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) NETLIST="$2"; shift 2 ;;
+    --chains) CHAINS="$2"; shift 2 ;;
+    --flush-short) FLUSH_SHORT=1; shift ;;
     --work) WORK="$2"; shift 2 ;;
     --expect-fail) EXPECT_FAIL=1; shift ;;
     +*) PLUSARGS+=("$1"); shift ;;
@@ -53,6 +59,17 @@ for file in "$NETLIST" "$BENCH" "${CELL_FILES[@]/#/$CELLS/}" "${MEMORY_FILES[@]/
   [ -s "$file" ] || fail "missing or empty input $file"
 done
 echo "fourstate: netlist $NETLIST"
+
+# take the flush length from the longest chain
+# Lockup latches pass data in the same cycle, so only the scan flops count.
+if [ -n "$CHAINS" ]; then
+  [ -s "$CHAINS" ] || fail "missing or empty chain file $CHAINS"
+  LONGEST=$(awk '$4 ~ /^SDF/ { flops[$1]++ } END { for (chain in flops) if (flops[chain] > most) most = flops[chain]; print most + 0 }' "$CHAINS")
+  [ "$LONGEST" -gt 0 ] || fail "no scan flops in $CHAINS"
+  FLUSH=$((LONGEST - FLUSH_SHORT))
+  PLUSARGS+=("+flush_cycles=$FLUSH")
+  echo "fourstate: longest chain $LONGEST flops in $CHAINS, flush of $FLUSH cycles"
+fi
 echo "fourstate: work folder $WORK"
 mkdir -p "$WORK/cells" "$WORK/memories"
 

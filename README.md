@@ -109,7 +109,10 @@ Closed:
   flushes every chain through them, and the integration notes list them
   for ATPG to mask.
 - Scan: 16 chains of 1,088 or 1,089 flops with lockup latches, flushed by
-  the scan shift simulation on the final netlist.
+  the scan shift simulation on the final netlist. A four-state flush from
+  power-up (`make check-fourstate`) shows every scan_out bit known and
+  shifting after as many cycles as the longest chain has flops, and
+  unknown on 14 chains one cycle sooner (run on run-18's netlist).
 - Floorplan, power grid, placement, clock trees, routing and the
   post-route ECO, all as scripts in `flow/` that `make` runs from a clean
   checkout. Run-18 routed with no overflow and no router violation, and
@@ -147,8 +150,6 @@ Open (each in `signoff/pending`):
   prove-script-port`). The script fetch after a stop is equal up to the
   response latency of a script window access in the two cycles after the
   stop.
-- scan_out is judged by no check in scan mode: the bench is two-state and
-  the four-state run counts scan_out's unknown bits without judging them.
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0 and of lane 11.
