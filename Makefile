@@ -54,8 +54,17 @@ cts: place
 route: cts
 	$(ORFS_LATE) route
 
+# The final ECO rewrites 6_final's database, DEF and netlist, and the
+# second finish streams the GDS again from that DEF.
+ECO_FINAL_LOG := $(FLOW_WORK)/logs/asap7/d2dx_port/base/6_eco_final.log
 final: route
 	$(ORFS_LATE) finish
+	$(MAKE) $(ECO_FINAL_LOG)
+	$(ORFS_LATE) finish
+
+$(ECO_FINAL_LOG): $(FLOW_WORK)/logs/asap7/d2dx_port/base/6_report.log flow/eco_final.tcl
+	$(ORFS_LATE) RUN_SCRIPT=$(ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_run run
+	mv $(FLOW_WORK)/logs/asap7/d2dx_port/base/6_eco_final_run.log $@
 
 # the floorplan check, and its two bad inputs, each of which must fail
 check-floorplan:
