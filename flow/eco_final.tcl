@@ -35,9 +35,16 @@ set margin 15
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# Open an incremental global route around the swaps
+# Without it the router's callback crashed the session at the first swap
+# (run-19, grt::GRouteDbCbk::instItermsDirty). A swap moves no pin, so the
+# wires stay as they are.
+global_route -start_incremental
 if {[sta::worst_slack_cmd max] < $margin} {
   repair_timing -setup -setup_margin $margin -sequence "vt_swap" -verbose
 }
+global_route -end_incremental
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
