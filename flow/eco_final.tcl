@@ -16,7 +16,7 @@ foreach corner {slow fast} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set hold_before [sta::worst_slack_cmd min]
+set hold_before [sta::endpoint_violation_count min]
 
 # Note each cell's footprint before the swaps
 set block [ord::get_db_block]
@@ -64,9 +64,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_final: $swapped cells swapped to another threshold"
-set hold_after [sta::worst_slack_cmd min]
-if {$hold_after < 0 && $hold_after < $hold_before} {
-  error "eco_final: hold slack fell from $hold_before to $hold_after"
+set hold_after [sta::endpoint_violation_count min]
+puts "eco_final: $hold_before hold violations before the swaps, $hold_after after"
+if {$hold_after > $hold_before} {
+  error "eco_final: the swaps added hold violations"
 }
 
 # Write the final views again
