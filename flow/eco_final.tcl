@@ -18,8 +18,23 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set hold_before [sta::endpoint_violation_count min]
 
+# Count the routed nets without wires
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Note each cell's footprint before the swaps
 set block [ord::get_db_block]
+set unrouted_before [unrouted_nets $block]
 set footprints [dict create]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -36,15 +51,16 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Open an incremental global route around the swaps
+# Open an incremental global route for the swaps, and never close it
 # Without it the router's callback crashed the session at the first swap
-# (run-19, grt::GRouteDbCbk::instItermsDirty). A swap moves no pin, so the
-# wires stay as they are.
+# (run-19, grt::GRouteDbCbk::instItermsDirty). Closing it destroyed the
+# detailed wires of the 85 nets of the 35 swapped cells, which sign-off's
+# lvs check found open in run-19's first final ECO. A swap moves no pin,
+# so the wires stay as they are.
 global_route -start_incremental
 if {[sta::worst_slack_cmd max] < $margin} {
   repair_timing -setup -setup_margin $margin -sequence "vt_swap" -verbose
 }
-global_route -end_incremental
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -64,6 +80,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_final: $swapped cells swapped to another threshold"
+set unrouted_after [unrouted_nets $block]
+puts "eco_final: $unrouted_before nets without wires before the swaps, $unrouted_after after"
+if {$unrouted_after > $unrouted_before} {
+  error "eco_final: the swaps left nets without wires"
+}
 set hold_after [sta::endpoint_violation_count min]
 puts "eco_final: $hold_before hold violations before the swaps, $hold_after after"
 if {$hold_after > $hold_before} {
