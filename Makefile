@@ -54,17 +54,21 @@ cts: place
 route: cts
 	$(ORFS_LATE) route
 
-# The final ECO rewrites 6_final's database, DEF and netlist, and the
-# second finish streams the GDS again from that DEF.
-ECO_FINAL_LOG := $(FLOW_WORK)/logs/asap7/d2dx_port/base/6_eco_final.log
+# The final ECO chooses threshold swaps, makes them on 6_final's database,
+# and writes its DEF and netlist again. The second finish streams the GDS
+# again from that DEF.
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/d2dx_port/base
+ECO_FINAL_LOG := $(FLOW_LOGS)/6_eco_final.log
 final: route
 	$(ORFS_LATE) finish
 	$(MAKE) $(ECO_FINAL_LOG)
 	$(ORFS_LATE) finish
 
-$(ECO_FINAL_LOG): $(FLOW_WORK)/logs/asap7/d2dx_port/base/6_report.log flow/eco_final.tcl
-	$(ORFS_LATE) RUN_SCRIPT=$(ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_run run
-	mv $(FLOW_WORK)/logs/asap7/d2dx_port/base/6_eco_final_run.log $@
+$(ECO_FINAL_LOG): $(FLOW_LOGS)/6_report.log flow/eco_final.tcl flow/eco_final_apply.py flow/eco_final_views.tcl
+	$(ORFS_LATE) RUN_SCRIPT=$(ROOT)/flow/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final_choose run
+	$(ORFS_LATE) RUN_SCRIPT=$(ROOT)/flow/eco_final_apply.py RUN_LOG_NAME_STEM=6_eco_final_apply run
+	$(ORFS_LATE) RUN_SCRIPT=$(ROOT)/flow/eco_final_views.tcl RUN_LOG_NAME_STEM=6_eco_final_views run
+	cat $(FLOW_LOGS)/6_eco_final_choose.log $(FLOW_LOGS)/6_eco_final_apply.log $(FLOW_LOGS)/6_eco_final_views.log > $@
 
 # the floorplan check, and its two bad inputs, each of which must fail
 check-floorplan:

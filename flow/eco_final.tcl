@@ -6,6 +6,9 @@
 # u_tx_path.u_pipeline.beat_d[191] to lane_write_word[14] after the route.
 # A threshold swap keeps each cell's footprint and pins, so it needs no
 # routing, and the final extraction stays valid for the swapped cells.
+# This session only chooses the swaps and writes them to a list, because a
+# swap here also destroys the wires of the cell's nets (below);
+# flow/eco_final_apply.py makes them on the database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -18,23 +21,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set hold_before [sta::endpoint_violation_count min]
 
-# Count the routed nets without wires
-proc unrouted_nets {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # Note each cell's footprint before the swaps
 set block [ord::get_db_block]
-set unrouted_before [unrouted_nets $block]
 set footprints [dict create]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -51,12 +39,11 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Open an incremental global route for the swaps, and never close it
+# Open an incremental global route for the swaps
 # Without it the router's callback crashed the session at the first swap
-# (run-19, grt::GRouteDbCbk::instItermsDirty). Closing it destroyed the
-# detailed wires of the 85 nets of the 35 swapped cells, which sign-off's
-# lvs check found open in run-19's first final ECO. A swap moves no pin,
-# so the wires stay as they are.
+# (run-19, grt::GRouteDbCbk::instItermsDirty). With it, the callback
+# destroyed the detailed wires of the 85 nets of the 35 swapped cells,
+# which sign-off's lvs check found open in run-19's first final ECO.
 global_route -start_incremental
 if {[sta::worst_slack_cmd max] < $margin} {
   repair_timing -setup -setup_margin $margin -sequence "vt_swap" -verbose
@@ -64,8 +51,9 @@ if {[sta::worst_slack_cmd max] < $margin} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Refuse any change of footprint or a new hold miss
+# Refuse any change of footprint or a new hold miss, and list the swaps
 set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $footprints $name]} {
@@ -77,24 +65,18 @@ foreach inst [$block getInsts] {
   }
   if {[dict get $before $name] ne $master} {
     incr swapped
+    lappend swaps "$name $master"
   }
 }
 puts "eco_final: $swapped cells swapped to another threshold"
-set unrouted_after [unrouted_nets $block]
-puts "eco_final: $unrouted_before nets without wires before the swaps, $unrouted_after after"
-if {$unrouted_after > $unrouted_before} {
-  error "eco_final: the swaps left nets without wires"
-}
 set hold_after [sta::endpoint_violation_count min]
 puts "eco_final: $hold_before hold violations before the swaps, $hold_after after"
 if {$hold_after > $hold_before} {
   error "eco_final: the swaps added hold violations"
 }
 
-# Write the final views again
-orfs_write_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
-puts "eco_final: final database, DEF and netlist written"
+# Write the swap list
+set list_file [open $::env(RESULTS_DIR)/6_eco_final_swaps.txt w]
+puts $list_file [join $swaps "\n"]
+close $list_file
+puts "eco_final: swap list written"
