@@ -381,6 +381,23 @@ nets of the new and resized cells. An incremental global route is opened
 before the first change, because the global router's callbacks crash on
 a resize made before it.
 
+The same step mends slew on the routed extraction. It first sizes the
+driver of each net over the limit to a cell of the same function with at
+least twice the drive. A net that still reads above 80% of its limit then
+gets a BUFx4f for its far loads (those beyond half the farthest load's
+distance), placed halfway to their centre, or at the nearest row on that
+line where halfway falls on a macro. In run-19 four nets got one, the
+longest with its loads 118 um from the driver.
+
+The routing of the changed nets costs some setup slack (18.7 ps on the
+worst path in run-19), so ``make final`` ends with a final ECO on the
+finished database. It reads the final extraction, swaps thresholds on
+paths within 15 ps of setup (``flow/eco_final.tcl``), and makes the swaps
+on the database alone (``flow/eco_final_apply.py``), because in the
+timer's session the global router destroyed the wires of each swapped
+cell's nets. A swap keeps the footprint, so no routing follows. The DEF
+and netlist are then written again and the GDS streamed again.
+
 Before global routing, ``flow/global_route_pre.tcl`` takes the tree's
 non-default rules off its root nets. The router, when its iterations end
 with overflow, drops those rules one net at a time and repeats all its

@@ -47,7 +47,7 @@ Clocks
      - 100 MHz, shift mode only.
 
 The block's clock insertion, from the pin to the registers and macros on
-run-18's routed and extracted trees, is the figure to balance the four
+run-19's routed and extracted trees, is the figure to balance the four
 ports and their neighbours with. Every clock meets the specification's
 350 ps of insertion and 80 ps of skew at both corners:
 
@@ -58,8 +58,8 @@ ports and their neighbours with. Every clock meets the specification's
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
    * - core_clk
-     - 279.9 to 344.9
-     - 182.7 to 257.1
+     - 279.9 to 345.4
+     - 182.7 to 257.5
    * - cfg_clk
      - 298.2 to 319.8
      - 190.0 to 207.9
@@ -111,9 +111,12 @@ Test
 In shift mode, drive ``scan_mode`` and ``scan_en`` high. Every functional
 clock then comes from ``scan_clk`` and the reset synchronizers are
 bypassed. Chains run from ``scan_in[k]`` to ``scan_out[k]``, 16 chains
-balanced to within one flop of each other (1,088 or 1,089 flops each in run-18, 17,422 in all),
+balanced to within one flop of each other (1,088 or 1,089 flops each in run-19, 17,422 in all),
 with a lockup latch wherever a chain changes clock domain.
-Hold ``scan_mode`` low in functional operation.
+Hold ``scan_mode`` low in functional operation. From an unknown state,
+every ``scan_out`` bit is known after as many shift cycles as the longest
+chain has flops (1,089 in run-19, by a four-state simulation of the final
+netlist), so a tester can compare from that cycle on.
 
 The D inputs of the crossing registers are not timed in shift mode,
 because their functional data comes from another clock or from a PHY pin
@@ -141,10 +144,10 @@ normally through SI). Each lane k holds 93 of them, 1,488 in the block.
 Power and IR drop
 -----------------
 
-On the bench's sustained workload the block draws 100.4 mW (run-18), with
+On the bench's sustained workload the block draws 100.4 mW (run-19), with
 44 mW of it taken as the macros' power (4, 2.5 and 1.5 mW for each
 256x128, 256x64 and 256x32 macro). Its own static IR drop is 2.14% on VDD
-and 2.18% on VSS (run-18). The limit of 3% is shared between the levels,
+and 2.19% on VSS (run-19). The limit of 3% is shared between the levels,
 because the drops add, so the top level's grid has about 1% left to the
 bumps. The SRAMs are fakeram models with a typical view only, so every
 figure that involves them (their timing with a 10% derate, their power)
@@ -157,12 +160,6 @@ Known limits
   about 0.85 of full rate (0.854 by the specification's count, 0.900
   measured by the testbench on lanes 0 and 11). Unshifted traffic
   sustains 32 GB/s.
-* The block is not signed off. Run-18 misses the slew limit on 6 pins of
-  one net in both modes at every corner (347.0 ps at SS against 320 ps).
-  The slew comes from the net's 115 um wire, which sizing its driver did
-  not mend. Timing, the clock
-  trees and every other check pass. Every open item is in the README and
-  in ``signoff/pending``.
 
 Software
 --------
@@ -253,7 +250,7 @@ insertion, and your tree must allow for it. The timing models follow
   insertion to it. The bound holds inside the block; treat the resets as
   asynchronous at the top.
 
-In run-18's views the latest clock-to-output of every output agrees with
+In run-19's views the latest clock-to-output of every output agrees with
 the block within 1.8 ps at each corner in both modes, and the model's
 output hold is optimistic by up to 286.4 ps (``s_axi_arready``, func at
 SS). Each comparison, with every

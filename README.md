@@ -8,30 +8,28 @@ and capture of received beats. It is the flat block `d2dx_port`, written
 in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 1.0625 GHz core clock, with 16 fakeram macros.
 
-![Run-18 after the clock tree: lane regions along the south edge and up the notch's west side, replay and script macros in the north-west, capture in the north-east, hub logic between them](runs/floorplan_small.png)
+![The tree-stage database that run-18 and run-19 share: lane regions along the south edge and up the notch's west side, replay and script macros in the north-west, capture in the north-east, hub logic between them](runs/floorplan_small.png)
 
-The design is **not signed off**. Its figures come from run-18, `make
-final` and then `make signoff` on a clean clone of main, whose stages ran
-with the flow files of `277b956` and whose sign-off ran at `5854173`
-(which changes only `signoff/pending`). The flow routed the design to GDS
-with no router violation, and `signoff run signoff/d2dx_port.toml
---record -j 5` ended with `SIGNOFF OPEN d2dx_port (not signed off): 26
-passed; open: electrical`. Setup, hold and the clock trees now pass. Six
-pins of one net stay over the slew limit in both modes at every corner
-(347.0 ps at SS against 320 ps), because its driver stands up to 115 um
-from its loads. The miss stands in `signoff/pending` with its
-figure and cause. The record is `runs/tree_balance.rst`;
-`runs/floorplan.png` is the full floorplan picture with its legend and
-`runs/layout_final.png` the routed GDS. The hand-off views are built from
-run-18's database.
+The design is **signed off**: run-19 ended with `SIGNOFF PASS d2dx_port:
+27 passed` from `signoff run signoff/d2dx_port.toml --record -j 5`, and
+every project check in the same `make signoff` recipe passed. Run-19 took
+run-18's databases through global route (a clean clone at `277b956`; no
+input of those stages has changed since), then ran the route stage with
+the post-route ECO of `b68ba8f`, the finish, the final ECO of `5ecf9e0`,
+and sign-off at `5ecf9e0`. Its figures below come from that run. A
+single `make signoff` from a clean checkout of this flow has not run in
+one piece: run-19's stages up to global route are those of run-18, which
+was one.
+The record is `runs/slew_repeater.rst`; `runs/floorplan.png` is the full
+floorplan picture with its legend and `runs/layout_final.png` the routed
+GDS. The hand-off views are built from run-19's database.
 
-Release 1.0 (commit `00da358`) carries run-17's figures and misses setup
-by 6.8 ps and the core_clk tree targets, which run-18 meets. Main after
-run-18 carries one flow change that has not been routed (below).
+Release 1.0 (commit `00da358`) carries run-17's figures and was not
+signed off.
 
 ## Targets and results
 
-Figures come from run-18. Sign-off's figures are in `runs/signoff.csv`.
+Figures come from run-19. Sign-off's figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,13 +43,13 @@ Figures come from run-18. Sign-off's figures are in `runs/signoff.csv`.
 | Die area | at most 67,670 um2 | 67,669.9 um2 (319.68 x 211.68 um) | sign-off goals |
 | Scan chains | 16, balanced to within one flop | 1,088 or 1,089 flops each (17,422 in all), 41 lockup latches | scan shift simulation, floorplan check |
 | Utilization over the L-shaped core | 52% +- 6 | 56.1% at placement, 57.2% routed (cells and macros) | `scripts/utilization.py` |
-| Setup slack, extracted, SS | not negative | +5.0 ps (func); TT +134.7 ps, FF +201.7 ps | sign-off slack |
-| Hold slack, extracted | not negative | +6.2 ps (FF), func and shift at SS, TT and FF | sign-off slack |
-| Slew and capacitance | Liberty's and the SDC's limits | 6 pins of net `_037456_` over the slew limit in both modes at SS, TT and FF (347.0, 331.6 and 327.0 ps against 320) (**miss**); capacitance passes | sign-off electrical |
-| Detailed routing violations | none | 0 after 7 iterations, and 0 after the post-route ECO | flow, sign-off routing |
+| Setup slack, extracted, SS | not negative | +15.8 ps (func); TT +139.8 ps, FF +201.6 ps | sign-off slack |
+| Hold slack, extracted | not negative | +6.3 ps (FF), func and shift at SS, TT and FF | sign-off slack |
+| Slew and capacitance | Liberty's and the SDC's limits | pass in both modes at SS, TT and FF; worst slew 310.8 ps at SS against 320 ps | sign-off electrical |
+| Detailed routing violations | none | 0 after 7 iterations, and 0 after the post-route ECO (6 iterations) | flow, sign-off routing |
 | DRC and LVS | no class of error beyond a stock block's | pass | sign-off drc, lvs |
-| Static IR drop | at most 3% | VDD 2.14%, VSS 2.18% at 100.4 mW | sign-off ir |
-| core_clk insertion and skew | 350 ps, 80 ps | 344.9 ps, 65.0 ps at SS; 257.1 ps, 74.4 ps at FF | clock tree report, extracted |
+| Static IR drop | at most 3% | VDD 2.14%, VSS 2.19% at 100.4 mW | sign-off ir |
+| core_clk insertion and skew | 350 ps, 80 ps | 345.4 ps, 65.5 ps at SS; 257.5 ps, 74.8 ps at FF | clock tree report, extracted |
 | cfg_clk insertion and skew | 350 ps, 80 ps | 319.8 ps, 21.6 ps at SS; 207.9 ps, 17.9 ps at FF | same |
 | rx_clk insertion and skew | 350 ps, 80 ps | at most 182.4 ps and 14.2 ps at SS | same |
 | tx_clk insertion | 350 ps | 202.8 ps at SS, 148.9 ps at FF | same |
@@ -59,31 +57,32 @@ Figures come from run-18. Sign-off's figures are in `runs/signoff.csv`.
 | Port registers' clock arrival | 5% of the period from the mean | passes | sign-off clocks |
 | Gray bus launch to first stage | at most 600 ps | 64 of 64 buses pass, worst 215.3 ps at SS | Gray bus report, extracted |
 | Gray bus arrival spread | at most 120 ps | 64 of 64 buses pass, worst 96.8 ps at SS, 37.1 ps at FF | same |
-| SLVT share | at most 35% of cells | 8.71% of 96,778 cells | SLVT check |
+| SLVT share | at most 35% of cells | 8.73% of 96,782 cells | SLVT check |
 
-## Sign-off of run-18
+## Sign-off of run-19
 
 | Check | Verdict | Figure |
 |---|---|---|
 | design, bench, coverage, mutants, gatesim, goals | pass | bench 34 of 34, gatesim 24 of 24 |
 | size, structure, equiv, rtl, crossings, placement, macros, grid, power, parasitics, corners | pass | 100.4 mW on the workload; rtl 7 of 7 |
-| routing, drc, lvs, ir | pass | IR VDD 2.14%, VSS 2.18% |
-| sdc, constrained, exceptions, clocks, slack | pass | setup +5.0 ps, hold +6.2 ps |
-| electrical | open | 6 pins of one net over the slew limit |
+| routing, drc, lvs, ir | pass | IR VDD 2.14%, VSS 2.19% |
+| sdc, constrained, exceptions, clocks, slack | pass | setup +15.8 ps, hold +6.3 ps |
+| electrical | pass | worst slew 310.8 ps at SS |
 | lock, frozen, antenna, rebuilt, levels, faults, record | not applicable | lock is compared only beside the locked files; figures written to `runs/signoff.csv` |
 
-The project's own checks in the same `make signoff` all passed (exit 0):
-the scan shift simulation through all 16 chains, the four-state
-simulation, SLVT share, utilization, the Gray bus and clock tree reports
-at SS and FF, the script memory port proof, and each check's bad input.
+The project's own checks in the same run all passed (exit 0): the scan
+shift simulation through all 16 chains, the four-state simulation after
+reset, the four-state scan flush, SLVT share, utilization, the Gray bus
+and clock tree reports at SS and FF, the script memory port proof, and
+each check's bad input.
 
-Main after run-18 carries one flow change that has not been routed. The
-post-route ECO (`flow/eco_hold.tcl`) now also gives a net that stays above
-80% of its slew limit after its driver is sized a buffer halfway to its
-far loads. In a session on run-18's routed database the step sized
-`_086191_` to BUFx8 (318.3 ps, within 2 ps of the limit) and placed the
-buffer at (82.1, 173.9) um for 6 of its 7 loads. Its legalization,
-reroute and sign-off have not run.
+Two steps closed the last misses in run-19. The post-route ECO
+(`flow/eco_hold.tcl`) now gives a net that stays above 80% of its slew
+limit after its driver is sized a repeater for its far loads, which
+cleared run-18's slew net. The routing of the ECO's changed nets then
+cost 18.7 ps of setup on one path (-8.5 ps), so `make final` ends with a
+final ECO that swaps thresholds on the finished database without new
+routing (+15.8 ps).
 
 ## Closed and open
 
@@ -111,35 +110,31 @@ Closed:
 - Scan: 16 chains of 1,088 or 1,089 flops with lockup latches, flushed by
   the scan shift simulation on the final netlist. A four-state flush from
   power-up (`make check-fourstate`) shows every scan_out bit known and
-  shifting after as many cycles as the longest chain has flops, and
-  unknown on 14 chains one cycle sooner (run on run-18's netlist).
-- Floorplan, power grid, placement, clock trees, routing and the
-  post-route ECO, all as scripts in `flow/` that `make` runs from a clean
-  checkout. Run-18 routed with no overflow and no router violation, and
-  sign-off's routing, drc, lvs, ir, crossings and rtl checks pass on it.
-- Setup and hold in both modes at every corner (run-18: +5.0 ps setup at
-  SS after the post-route ECO's 10 ps sizing margin, +6.2 ps hold at FF).
+  shifting after as many cycles as the longest chain has flops (1,089),
+  and unknown on 14 chains one cycle sooner (run-19).
+- Floorplan, power grid, placement, clock trees, routing, the post-route
+  ECO and the final ECO, all as scripts in `flow/` that `make` runs from a
+  clean checkout. Run-19 routed with no overflow and no router violation,
+  and sign-off passes on it (`SIGNOFF PASS d2dx_port: 27 passed`).
+- Setup and hold in both modes at every corner (run-19: +15.8 ps setup at
+  SS after the final ECO's threshold swaps, +6.3 ps hold at FF).
+- Slew and capacitance: every pin within its limit (run-19: worst slew
+  310.8 ps at SS). The post-route ECO sized six drivers and gave four
+  long nets a repeater (`runs/slew_repeater.rst`).
 - Clock trees: every clock within 350 ps of insertion and 80 ps of skew at
-  SS and FF on the extracted route (run-18, `runs/tree_balance.rst`), and
-  the clock pin slew at TT.
-- Static IR drop: VDD 2.14%, VSS 2.18%.
+  SS and FF on the extracted route (run-19; the trees are run-18's,
+  `runs/tree_balance.rst`), and the clock pin slew at TT.
+- Static IR drop: VDD 2.14%, VSS 2.19%.
 - Gray bus report: all 64 buses at SS and FF on the final layout.
 - Hand-off views: `make handoff` builds GDS, abstract LEF, netlist, SPEF,
   the SDC of each mode and timing models at SS, TT and FF for both modes
   from the final database, and reads each back (`make check-handoff`
-  shows each readback failing on a broken view). Run on run-18: the
+  shows each readback failing on a broken view). Run on run-19: the
   models' latest clock-to-output is within 1.8 ps of the block's.
 
-Open (each in `signoff/pending`):
+Open and known limits:
 
-- Slew: 6 pins of net `_037456_` over the 320 ps limit in both modes at
-  every corner (347.0 ps at SS). Its driver stands 103 to 115 um from six
-  of its seven loads, so the slew comes from the wire. The post-route
-  ECO's driver sizing, the second attempt after the 20% slew margin at
-  placement and global route, cleared run-17's two nets (8 pins) and five
-  other nets of run-18, but not this one. Main's post-route ECO now
-  buffers such a net halfway to its far loads (not yet routed).
-- Three mutants survive (27 of 30 caught, bar 26). The control draw is
+- Three mutants survive (listed in `signoff/pending`) (27 of 30 caught, bar 26). The control draw is
   caught whole (20 of 20, bar 14) since the partner run breaks the status
   word on each lane alone, which catches the status word test of lane 12
   that survived run-16. The three survivors are equal at the ports. The room
@@ -160,7 +155,7 @@ Open (each in `signoff/pending`):
 - Hold repair after the tree and at global route stops at its buffer
   bound on scan_out ports, where it adds a buffer at each iteration
   without moving the endpoint (run-18 stopped there after 1,017 buffers
-  after the tree and 516 at global route).
+  after the tree and 516 at global route; run-19 shares those stages).
 
 ## Using the repository
 
@@ -175,14 +170,14 @@ Z3, and `make floorplan-picture` installs matplotlib.
 |---|---|
 | `bash .ci/run` | The test command that CI runs: pytest, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan check and its two bad inputs, and `signoff run --early` |
 | `make place` | Synthesis, floorplan, scan swap and stitch, and placement in `build/orfs` |
-| `make final` | The flow to GDS: clock trees, routing and finishing |
+| `make final` | The flow to GDS: clock trees, routing with the post-route ECO, finishing, and the final ECO's threshold swaps |
 | `make handoff` | The hand-off views in `build/handoff` from the final database and sign-off's parasitics, each read back |
 | `make check-handoff` | Each hand-off readback on a broken view, which it must reject |
 | `make report-utilization` | Utilization over the L-shaped core at placement and on the final layout, and its bad input |
 | `make floorplan-picture` | `runs/floorplan.png` and `runs/floorplan_small.png` from the tree stage's database |
 | `make model` | The Murphi models and their broken copies, outside CI |
 | `make prove-script-port` | The proof that the script memory port never makes two accesses on consecutive cycles, and its broken copy, which must fail |
-| `make signoff` | The whole flow, a full sign-off run with `--record -j 5` (its figures into `runs/signoff.csv`), and the project's own checks (SLVT share, four-state simulation, scan shift simulation, Gray bus and clock tree reports at SS and FF, utilization, the script memory port proof, and each check's bad input), failing at the end where any failed |
+| `make signoff` | The whole flow, a full sign-off run with `--record -j 5` (its figures into `runs/signoff.csv`), and the project's own checks (SLVT share, four-state simulation after reset and four-state scan flush, scan shift simulation, Gray bus and clock tree reports at SS and FF, utilization, the script memory port proof, and each check's bad input), failing at the end where any failed |
 
 The design has one level, so flat timing across a hierarchy does not
 apply to it. The constraints set no slew limit on clock paths, so there is
