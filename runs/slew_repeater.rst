@@ -200,6 +200,9 @@ models' latest clock-to-output is within 1.8 ps of the block at every
 corner in both modes; their output hold is optimistic by up to 286.4 ps
 (``s_axi_arready``, func at SS), as in run-18.
 
+The final ECO ran by its recipe's commands on run-19's finished
+database. Make's own target for it, run afterwards on a copy of the
+database from before the final ECO, chose the same 35 swaps and wrote a
+byte-identical DEF and netlist.
+
 Not run: a single ``make signoff`` from a clean checkout of ``5ecf9e0``.
-The recipe of ``make final`` for the final ECO was run by its commands
-on run-19's finished database, not through make.
