@@ -1,6 +1,8 @@
 Run-19: slew repeaters and threshold swaps on the final database
 ==================================================================
 
+Release 1.1 is commit ``2e87796``, whose documents carry this run.
+
 Run-18 left one sign-off miss: six far loads of net ``_037456_`` read
 347.0 ps of slew at SS against 320 ps, because its driver stood 103 to
 115 um from them. Sizing the driver had been the second attempt, after a

@@ -24,8 +24,9 @@ The record is `runs/slew_repeater.rst`; `runs/floorplan.png` is the full
 floorplan picture with its legend and `runs/layout_final.png` the routed
 GDS. The hand-off views are built from run-19's database.
 
-Release 1.0 (commit `00da358`) carries run-17's figures and was not
-signed off.
+Release 1.1 is commit `2e87796`, whose documents carry run-19's signed-off
+figures. Release 1.0 (commit `00da358`) carries run-17's figures and was
+not signed off.
 
 ## Targets and results
 
