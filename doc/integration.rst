@@ -199,12 +199,15 @@ reject.
        ``scripts/handoff_abstract.tcl``. OpenROAD reads it into an empty
        database and compares size, every pin's name, direction, layer and
        shape, and the supply straps with the block's.
-   * - ``d2dx_port_func_SS.lib``, ``_TT``, ``_FF``
-     - Timing models of mode func at each corner
-     - ``write_timing_model`` with sign-off's extracted parasitics, one
-       OpenROAD session a corner. OpenSTA reads each against a small
-       wrapper and compares it with the block's own timing.
-   * - ``d2dx_port_shift_SS.lib``, ``_TT``, ``_FF``
+   * - ``d2dx_port_func_SS_max.lib``, ``d2dx_port_func_SS_min.lib``, and the same at TT and FF
+     - Timing models of mode func at each corner, the max model for setup
+       and the min model for hold
+     - ``write_timing_model`` for the pins and arcs, with every setup and
+       hold value made again from the block's derated paths, and the min
+       model's clock-to-output lowered to the earliest path. One OpenROAD
+       session a corner. OpenSTA reads both against a small wrapper and
+       compares every port with the block's own timing.
+   * - ``d2dx_port_shift_SS_max.lib`` and so on
      - Timing models of mode shift
      - As for func, with the shift constraints
    * - ``d2dx_port.v``
@@ -214,14 +217,12 @@ reject.
    * - ``d2dx_port_SS.spef``, ``_TT``, ``_FF``
      - Parasitics of every net
      - Sign-off's extraction, copied
-   * - ``d2dx_port_func.sdc``, ``d2dx_port_shift.sdc``
-     - Constraints of each mode
-     - The block's constraints, with the crossing constraints written in
-       place of the file that they come from
-   * - ``d2dx_port_func_model.sdc``, ``d2dx_port_shift_model.sdc``
-     - Constraints that the models were written from
-     - The mode's constraints without ``set_driving_cell`` and
-       ``set_load``
+   * - ``d2dx_port_func_SS.sdc`` and so on, one for each mode and corner
+     - Constraints of the mode, as plain SDC
+     - The block's own constraints, read by OpenSTA on the netlist and
+       the corner's SPEF and written back with every budget as a number.
+       A second OpenSTA session reads each file without the sign-off
+       tool's files and compares it with the block's constraints.
 
 The abstract's size is the bounding box, 319.68 um by 211.68 um. On M1 to
 M7 its obstruction is the L-shaped outline, so the notch (from x =
@@ -230,35 +231,89 @@ PHY's macro may stand there. On M8 and M9 only the supply straps are
 obstructed, so you can route over the block between them. The supply
 pins ``VDD`` and ``VSS`` are the straps on M8 and M9.
 
-The models are written without a driving cell and an output load,
-because ``write_timing_model`` would count the driver's delay into every
-arc and the load twice. Give the drivers and loads in your own SDC. The
-clocks are propagated, so every arc includes the block's own clock
-insertion, and your tree must allow for it. The timing models follow
-``write_timing_model``, which has three limits that you must allow for:
+Timing models
+~~~~~~~~~~~~~
 
-* The SDC's derates are not in the model. Your derates reach the model's
-  delay arcs but not its setup and hold arcs, so input setup and hold in
-  the model are optimistic by about 5% of the data path and clock
-  insertion (43 ps at SS on ``s_axi_wvalid`` in run-16's func view).
-* Each output keeps its latest clock-to-output only, so the model's output
-  hold is optimistic (392 ps at SS on ``s_axi_arready`` in run-16's func
-  view). Check hold at the ports in a flat run on the block's netlist and
-  SPEF.
-* The resets' maximum delay to their first synchronizer stage becomes a
-  setup arc against the clock pin, which credits the block's clock
-  insertion to it. The bound holds inside the block; treat the resets as
-  asynchronous at the top.
+Read each corner's two models as one cell, the max model for setup and
+the min model for hold, for example in OpenSTA::
 
-In run-19's views the latest clock-to-output of every output agrees with
-the block within 1.8 ps at each corner in both modes, and the model's
-output hold is optimistic by up to 286.4 ps (``s_axi_arready``, func at
-SS). Each comparison, with every
-port that differs by more than 5 ps, is in
+    read_liberty -max d2dx_port_func_SS_max.lib
+    read_liberty -min d2dx_port_func_SS_min.lib
+
+A tool that takes one library per analysis can use ``set_min_library``
+in the same way. The two models have the same pins and arcs and differ
+only in their values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Max model
+     - Min model
+   * - Clock to output
+     - Latest path, without derates
+     - Earliest path, without derates
+   * - Input setup and hold
+     - With the block's 5% derates (10% on the SRAMs)
+     - The same values
+   * - Clock insertion (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - As written by ``write_timing_model``
+     - The same values
+
+Give the derates of the specification (5% early and late) in your own
+SDC. They reach the clock-to-output arcs as they reach any cell, and no
+derate reaches a setup or hold arc, which is why those carry the block's
+own. Neither model holds clock uncertainty, because your SDC applies its
+uncertainty at every check on the model's pins, and the block's would
+then count twice. The clocks are propagated, so every arc includes the
+block's own clock insertion, and your tree must allow for it. The resets'
+bound to their first synchronizer stage is a setup arc that counts the
+reset's path without the clock insertion, so a ``set_max_delay 600
+-ignore_clock_latency`` from the reset reproduces the block's check.
+
+The models are written without a driving cell and an output load, because
+``write_timing_model`` would count the driver's delay into every arc and
+the load twice. Give the drivers and loads in your own SDC.
+
+``make handoff`` compares each pair of models with the block. The
+readback links the models into a wrapper, applies the block's port
+budgets moved to the clock pins with the block's clocks, uncertainty,
+loads and derates, and compares every port's setup and hold slack and
+its latest and earliest clock-to-output with the block's own timing on
+the same database and SPEF. It fails where the models are optimistic by
+more than 5 ps, and it lists pessimism over 5% of the port's clock period.
+Each comparison is in
 ``build/handoff/d2dx_port_MODE_CORNER_model_check.txt``.
 
+HANDOFF_FIGURES
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are plain: no ``source`` line and no procedure of the
+project or of the sign-off tool. There is one for each mode and corner,
+because two budgets count from a register near the mean clock arrival,
+which the timer picks per corner:
+
+* AXI4-Lite and ``cfg_irq`` count 940 ps from cfg_clk at one register,
+  and in func mode ``scan_in`` counts from core_clk and ``scan_out`` from
+  its lane's rx_clk in the same way.
+* In shift mode every port counts 3 ns from scan_clk at one register.
+
+Such a budget keeps its figure and names its register with
+``-reference_pin``, and the comment above it gives the register's early
+and late clock arrival from the block's pin. The receive and transmit
+budgets count from the clock at the pin. The readback reads each file on
+the netlist and SPEF and finds the same worst setup and hold slack for
+every path group and every port or bus, and the same unconstrained
+endpoints, as the block's own constraints, within 1 ps.
+
+If your tool can't follow ``-reference_pin``, move such a budget to the
+clock pin: add the register's arrival to an input delay and subtract it
+from an output delay, the late arrival for ``-max`` and the early one for
+``-min``. That is how the model readback applies them. It loses the
+common clock path credit between the reference register and the port's
+register, HANDOFF_CRPR.
+
 ASAP7 has one set of extraction rules, so the three SPEF files carry the
-same resistance and capacitance. The SDC files source the sign-off tool's
-``sdc.tcl``, which places each port budget against the mean clock arrival
-at the registers. Read them only on the block's netlist and SPEF, for
-example in a flat timing run.
+same resistance and capacitance.

@@ -7,6 +7,67 @@ proc say {message} {
   flush stdout
 }
 
+# Write a model from the base model with new values
+# Every setup and hold value is replaced by the one in checks, and where
+# spreads are given, every clock-to-output value is lowered by its spread.
+# A value that has no counterpart on either side stops the session.
+proc write_bounded_model {base file library checks spreads} {
+  set stream [open $base]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set used {}
+  set written {}
+  foreach line $lines {
+    if {[regexp {^library \(\S+\) \{$} $line]} {
+      set line "library ($library) \{"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
+      set related ""
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";$} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\((?:scalar|template_\d+)\) \{$} $line -> table]} {
+    } elseif {[regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent values]} {
+      set edge [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
+      set key [list $pin $related $type $edge]
+      if {[regexp {^(setup|hold)_(rising|falling)$} $type] && $table in {rise_constraint fall_constraint}} {
+        if {![dict exists $checks $key]} {
+          error "handoff: the base model has $key, which has no path in the block"
+        }
+        set line [format {%svalues("%.5f");} $indent [expr {[dict get $checks $key] / 1e-12}]]
+        dict set used $key 1
+      } elseif {[dict size $spreads] && $type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
+        if {![dict exists $spreads $key]} {
+          error "handoff: the base model has $key, which has no path in the block"
+        }
+        set spread [expr {[dict get $spreads $key] / 1e-12}]
+        set line [format {%svalues("%s");} $indent [join [lmap value [split $values ,] {
+          format %.5f [expr {[string trim $value] - $spread}]
+        }] ,]]
+        dict set used $key 1
+      }
+    }
+    lappend written $line
+  }
+  foreach {kind values} [list "setup or hold value" $checks "clock-to-output spread" $spreads] {
+    foreach key [dict keys $values] {
+      if {![dict exists $used $key]} {
+        error "handoff: the block's $kind $key has no arc in the base model"
+      }
+    }
+  }
+  set stream [open $file w]
+  puts $stream [join $written \n]
+  close $stream
+}
+
 # Check the settings and inputs
 foreach name {ODB MODE CORNER SDC LOAD_SDC SPEF OUT WORK FAKERAM_LIB_DIR SEQ_LIB_DIR FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -15,20 +76,7 @@ foreach name {ODB MODE CORNER SDC LOAD_SDC SPEF OUT WORK FAKERAM_LIB_DIR SEQ_LIB
 }
 set mode $::env(MODE)
 set corner $::env(CORNER)
-if {$corner ni {SS TT FF}} {
-  error "handoff: CORNER must be SS, TT or FF, not '$corner'"
-}
-set platform $::env(FLOW_HOME)/platforms/asap7
-set libraries {}
-foreach flavour {L R SL} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$release
-  }
-  lappend libraries $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
-  lappend libraries $::env(FAKERAM_LIB_DIR)/$macro.lib
-}
+set libraries [handoff_libraries $::env(FLOW_HOME) $::env(SEQ_LIB_DIR) $::env(FAKERAM_LIB_DIR) $corner]
 foreach file [concat $::env(ODB) $::env(SDC) $::env(LOAD_SDC) $::env(SPEF) $libraries] {
   if {![file isfile $file]} {
     error "handoff: $file does not exist"
@@ -115,25 +163,7 @@ proc reference_latency {pin clock side} {
   if {[dict exists $::latencies $key]} {
     return [dict get $::latencies $key]
   }
-  sta::worst_slack_cmd max
-  set found ""
-  foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^} [$path tag] -> path_clock] && $path_clock eq $clock} {
-        set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
-        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
-          set found $time
-        }
-      }
-    }
-    $paths finish
-  }
-  if {$found eq ""} {
-    error "handoff: no $clock arrival at [get_full_name $pin]"
-  }
-  set latency [sta::time_sta_ui $found]
+  set latency [pin_clock_arrival $pin $clock $side]
   dict set ::latencies $key $latency
   dict set ::references $clock $side [list [get_full_name $pin] $latency]
   return $latency
@@ -175,6 +205,14 @@ proc ::set_output_delay {args} {
   pin_budget set_output_delay $args
 }
 
+# Keep the derates to set them again
+set ::derates {}
+rename ::set_timing_derate ::handoff_set_timing_derate
+proc ::set_timing_derate {args} {
+  lappend ::derates $args
+  ::handoff_set_timing_derate {*}$args
+}
+
 # Read the constraints
 # Recovery, removal and clock gating checks are on, as in sign-off.
 sta::set_recovery_removal_checks_enabled 1
@@ -189,12 +227,140 @@ dict for {clock sides} $::references {
 }
 say "worst setup slack [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]], hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
-# Write the timing model
+# Write the base timing model
 file mkdir $::env(OUT) $::env(WORK)
 set view ${mode}_$corner
-set model $::env(OUT)/d2dx_port_$view.lib
-write_timing_model -library_name d2dx_port_$view -cell_name d2dx_port $model
-say "wrote $model"
+set base_model $::env(WORK)/d2dx_port_${view}_base.lib
+write_timing_model -library_name d2dx_port_$view -cell_name d2dx_port $base_model
+say "wrote $base_model"
+
+# Name the model pins of each clock
+set clock_pins {}
+foreach clock [all_clocks] {
+  dict set clock_pins [get_name $clock] [lmap pin [get_property $clock sources] {get_full_name $pin}]
+}
+
+# Find each input's setup and hold with the derates
+# write_timing_model sets the derates aside, and a derate at the top level
+# never reaches a check arc, so the model's checks are made here from the
+# block's own paths. Each value is the largest over the input's endpoints,
+# as write_timing_model takes it. A path bounded by set_max_delay
+# -ignore_clock_latency (the resets) counts no clock insertion.
+proc input_checks {} {
+  set checks {}
+  set sources [concat {*}[dict values $::clock_pins]]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $sources} {
+      continue
+    }
+    foreach data_edge {rise fall} {
+      set ends [find_timing_paths -${data_edge}_from $port -path_delay min_max \
+        -group_path_count 1000000 -endpoint_path_count 4]
+      foreach end $ends {
+        set clock_edge [$end target_clk_edge]
+        if {[$end is_unconstrained] || $clock_edge eq "NULL"} {
+          continue
+        }
+        set path [$end path]
+        set data_delay [expr {[$path arrival] - [[$path start_path] arrival]}]
+        set clock_delay [expr {[$end is_path_delay] ? 0.0 : [$end target_clk_delay]}]
+        switch -- [$end min_max] {
+          max {
+            set value [expr {$data_delay - $clock_delay + [$end margin]}]
+            set type setup
+          }
+          min {
+            set value [expr {$clock_delay - $data_delay + [$end margin]}]
+            set type hold
+          }
+          default {
+            error "handoff: unparsed path side '[$end min_max]' from $name"
+          }
+        }
+        set type ${type}_[expr {[$clock_edge transition] eq "^" ? "rising" : "falling"}]
+        set clock [get_name [$clock_edge clock]]
+        foreach pin [dict get $::clock_pins $clock] {
+          set key [list $name $pin $type $data_edge]
+          if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
+            dict set checks $key $value
+          }
+        }
+      }
+    }
+  }
+  return $checks
+}
+set checks [input_checks]
+say "found [dict size $checks] setup and hold values with the derates"
+
+# Find each output's latest and earliest clock-to-output without derates
+# The top level's derates reach the model's delay arcs, so these stay
+# nominal. The earliest one is the latest less the spread at the load that
+# write_timing_model used, for each clock edge and output edge.
+proc output_arrivals {} {
+  set arrivals {}
+  sta::worst_slack_cmd max
+  set ports [[sta::top_instance] pin_iterator]
+  while {[$ports has_next]} {
+    set pin [$ports next]
+    if {[sta::pin_direction $pin] ne "output"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    foreach vertex [$pin vertices] {
+      foreach side {max min} {
+        foreach output_edge {rise fall} {
+          set paths [$vertex path_iterator $output_edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^])} [$path tag] -> clock mark]
+                || [sta::find_clock $clock] eq "NULL"} {
+              continue
+            }
+            set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set time [expr {[$path arrival] - [[sta::find_clock $clock] time $clock_edge]}]
+            set type [expr {$clock_edge eq "rise" ? "rising_edge" : "falling_edge"}]
+            foreach clock_pin [dict get $::clock_pins $clock] {
+              set key [list $name $clock_pin $type $output_edge $side]
+              if {![dict exists $arrivals $key]
+                  || ($side eq "max" && $time > [dict get $arrivals $key])
+                  || ($side eq "min" && $time < [dict get $arrivals $key])} {
+                dict set arrivals $key $time
+              }
+            }
+          }
+          $paths finish
+        }
+      }
+    }
+  }
+  $ports finish
+  return $arrivals
+}
+unset_timing_derate
+set arrivals [output_arrivals]
+foreach command $::derates {
+  ::handoff_set_timing_derate {*}$command
+}
+set spreads {}
+dict for {key latest} $arrivals {
+  lassign $key name pin type output_edge side
+  if {$side eq "max"} {
+    dict set spreads [lrange $key 0 3] [expr {$latest - [dict get $arrivals [lreplace $key 4 4 min]]}]
+  }
+}
+say "found [dict size $spreads] clock-to-output spreads"
+
+# Write the two models
+# The max model keeps write_timing_model's clock-to-output, the min model
+# takes the earliest, and both carry the derated setup and hold.
+set model_max $::env(OUT)/d2dx_port_${view}_max.lib
+set model_min $::env(OUT)/d2dx_port_${view}_min.lib
+write_bounded_model $base_model $model_max d2dx_port_${view}_max $checks {}
+say "wrote $model_max"
+write_bounded_model $base_model $model_min d2dx_port_${view}_min $checks $spreads
+say "wrote $model_min"
 
 # Apply the output load again
 # The SPEF is read once more, since the reduced parasitics keep the load
@@ -216,6 +382,7 @@ say "wrote $table, [write_port_timing $table] ports"
 # clocks, including the derates that the top level applies to the model.
 set written_sdc $::env(WORK)/${view}_written.sdc
 write_sdc -no_timestamp -digits 4 $written_sdc
+
 set wrapper_sdc $::env(WORK)/${view}_wrapper.sdc
 set ::wrapper_stream [open $wrapper_sdc w]
 dict for {clock sides} $::references {

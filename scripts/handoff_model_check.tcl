@@ -18,29 +18,35 @@ proc give_up {reason message} {
 }
 
 # Check the settings
-foreach name {MODEL WRAPPER SDC BLOCK_TABLE REPORT} {
+foreach name {MODEL_MAX MODEL_MIN WRAPPER SDC BLOCK_TABLE REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up input "$name is not set"
   }
 }
-foreach name {MODEL WRAPPER SDC BLOCK_TABLE} {
+foreach name {MODEL_MAX MODEL_MIN WRAPPER SDC BLOCK_TABLE} {
   if {![file isfile $::env($name)]} {
     give_up input "$::env($name) does not exist"
   }
 }
 set limit [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 5.0}]
+set pessimism_share 0.05
 set model_table [file rootname $::env(REPORT)].tsv
 
-# Read the model
-say "reading $::env(MODEL)"
-if {[catch {read_liberty $::env(MODEL)} message]} {
-  give_up read "read_liberty: $message"
+# Read the max and min models
+# The max model serves setup and the min model hold, as a top-level timing
+# run reads them.
+foreach side {max min} {
+  set file $::env(MODEL_[string toupper $side])
+  say "reading $file for $side"
+  if {[catch {read_liberty -$side $file} message]} {
+    give_up read "read_liberty: $message"
+  }
 }
 set cells [get_lib_cells -quiet */d2dx_port]
-if {[llength $cells] != 1} {
-  give_up read "$::env(MODEL) holds [llength $cells] cells named d2dx_port"
+if {[llength $cells] != 2} {
+  give_up read "the two models hold [llength $cells] cells named d2dx_port, not 2"
 }
-set library [get_name [get_property [lindex $cells 0] library]]
+set library [join [lmap cell $cells {get_name [get_property $cell library]}] " and "]
 
 # Link the wrapper
 if {[catch {read_verilog $::env(WRAPPER)} message] || [catch {link_design d2dx_port_wrapper} message]} {
@@ -90,6 +96,29 @@ if {[catch {read_sdc $::env(SDC)} message]} {
 }
 say "wrote $model_table, [write_port_timing $model_table] ports"
 
+# Find the period of the clock that times each port
+set clock_periods {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_periods [get_full_name $source] [get_property $clock period]
+  }
+}
+set port_periods {}
+foreach arcs [[[$instance cell] liberty_cell] timing_arc_sets] {
+  if {[$arcs from] eq "NULL" || [$arcs to] eq "NULL"} {
+    continue
+  }
+  set clock_pin [get_name [$arcs from]]
+  set port [get_name [$arcs to]]
+  if {![dict exists $clock_periods $clock_pin]} {
+    continue
+  }
+  set period [dict get $clock_periods $clock_pin]
+  if {![dict exists $port_periods $port] || $period < [dict get $port_periods $port]} {
+    dict set port_periods $port $period
+  }
+}
+
 # Read the two tables
 proc read_table {file} {
   set rows {}
@@ -134,17 +163,21 @@ if {[llength $only_block] || [llength $only_model]} {
 }
 
 # Compare each quantity
-# A slack that is larger in the model, a later clock-to-output minimum or
-# an earlier maximum, is optimistic at the top level.
+# A slack that is larger in the model, a later earliest clock-to-output or
+# an earlier latest one is optimistic at the top level, and fails over the
+# limit. Pessimism is listed where it is over 5% of the port's clock period.
 set quantities {setup_slack 1 hold_slack 2 clock_to_output_max 3 clock_to_output_min 4}
 set optimistic_sign {setup_slack 1 hold_slack 1 clock_to_output_max -1 clock_to_output_min 1}
-set differences {}
+set optimistic {}
+set pessimistic {}
 set summary {}
 foreach {quantity column} $quantities {
   set compared 0
   set over 0
   set worst 0.0
   set worst_port -
+  set least 0.0
+  set least_port -
   dict for {port block_fields} $block_rows {
     set block_value [lindex $block_fields $column]
     set model_value [lindex [dict get $model_rows $port] $column]
@@ -152,30 +185,49 @@ foreach {quantity column} $quantities {
       continue
     }
     incr compared
-    if {$block_value eq "-" || $model_value eq "-"} {
+    if {$model_value eq "-"} {
       incr over
-      lappend differences [list $port $quantity $block_value $model_value - [expr {$block_value eq "-" ? "timed only in the model" : "untimed in the model"}]]
+      lappend optimistic [list $port $quantity $block_value $model_value - "untimed in the model"]
+      continue
+    }
+    if {$block_value eq "-"} {
+      lappend pessimistic [list $port $quantity $block_value $model_value - "timed only in the model"]
       continue
     }
     set difference [expr {$model_value - $block_value}]
-    if {abs($difference) > abs($worst)} {
-      set worst $difference
+    set signed [expr {$difference * [dict get $optimistic_sign $quantity]}]
+    if {$signed > $worst} {
+      set worst $signed
       set worst_port $port
     }
-    if {abs($difference) > $limit} {
+    if {$signed < $least} {
+      set least $signed
+      set least_port $port
+    }
+    if {$signed > $limit} {
       incr over
-      set side [expr {$difference * [dict get $optimistic_sign $quantity] > 0 ? "optimistic" : "pessimistic"}]
-      lappend differences [list $port $quantity $block_value $model_value [format %+.2f $difference] $side]
+      lappend optimistic [list $port $quantity $block_value $model_value [format %+.2f $difference] optimistic]
+    } elseif {[dict exists $port_periods $port] && -$signed > $pessimism_share * [dict get $port_periods $port]} {
+      lappend pessimistic [list $port $quantity $block_value $model_value [format %+.2f $difference] \
+        "pessimistic, [format %.1f%% [expr {-100.0 * $signed / [dict get $port_periods $port]}]] of the period"]
     }
   }
-  lappend summary [list $quantity $compared [format %+.2f $worst] $worst_port $over]
+  lappend summary [list $quantity $compared [format %.2f $worst] $worst_port [format %.2f [expr {-$least}]] $least_port $over]
+}
+
+# List rows by size
+proc by_size {rows} {
+  lmap row [lsort -real -decreasing -index 0 [lmap row $rows {
+    list [expr {[lindex $row 4] eq "-" ? 1e9 : abs([lindex $row 4])}] $row
+  }]] {lindex $row 1}
 }
 
 # Write the report
 set stream [open $::env(REPORT) w]
 puts $stream "Timing model readback: $library"
 puts $stream ""
-puts $stream "Model: $::env(MODEL)"
+puts $stream "Max model: $::env(MODEL_MAX)"
+puts $stream "Min model: $::env(MODEL_MIN)"
 puts $stream "Block timing: $::env(BLOCK_TABLE)"
 puts $stream "Wrapper constraints: $::env(SDC)"
 set sdc_stream [open $::env(SDC)]
@@ -187,38 +239,40 @@ foreach line [split [read $sdc_stream] \n] {
 close $sdc_stream
 puts $stream ""
 puts $stream "Both sides time every port with the same budgets at the clock pins, the"
-puts $stream "same clocks, uncertainty, loads and derates. Differences are model minus"
-puts $stream "block, in ps. Listed: every difference over $limit ps."
+puts $stream "same clocks, uncertainty, loads and derates. The max model serves setup"
+puts $stream "and the min model hold. Differences are model minus block, in ps. A"
+puts $stream "difference that is optimistic at the top level by more than $limit ps fails."
+puts $stream "Pessimism over [format %.0f [expr {100 * $pessimism_share}]]% of the port's clock period is listed."
 puts $stream ""
-puts $stream "write_timing_model leaves three differences by construction. The model is"
-puts $stream "written without the SDC's derates, and a parent's derates reach its delay"
-puts $stream "arcs but not its setup and hold arcs, so input setup and hold are"
-puts $stream "optimistic by about 5% of the data path and clock insertion. Each"
-puts $stream "clock-to-output arc holds the latest arrival only, so the earliest"
-puts $stream "clock-to-output and output hold take the latest path. An input bounded by"
-puts $stream "set_max_delay -ignore_clock_latency (the resets) becomes a setup arc"
-puts $stream "against the clock pin, which credits the block's clock insertion."
-puts $stream ""
-puts $stream [format "%-22s %8s %10s  %-24s %10s" quantity compared worst port "over $limit"]
+puts $stream [format "%-20s %8s %11s  %-18s %11s  %-18s %8s" quantity compared optimistic port pessimistic port "over $limit"]
 foreach row $summary {
-  puts $stream [format "%-22s %8d %10s  %-24s %10d" {*}$row]
+  puts $stream [format "%-20s %8d %11s  %-18s %11s  %-18s %8d" {*}$row]
 }
-puts $stream ""
-puts $stream "Differences over $limit ps: [llength $differences]"
-if {[llength $differences]} {
-  puts $stream [format "%-22s %-22s %10s %10s %10s  %s" port quantity block model difference side]
-  foreach row [lsort -real -decreasing -index 0 [lmap row $differences {
-    list [expr {[lindex $row 4] eq "-" ? 1e9 : abs([lindex $row 4])}] $row
-  }]] {
-    puts $stream [format "%-22s %-22s %10s %10s %10s  %s" {*}[lindex $row 1]]
+foreach {title rows} [list "Optimistic by more than $limit ps" $optimistic \
+    "Pessimistic by more than [format %.0f [expr {100 * $pessimism_share}]]% of the period" $pessimistic] {
+  puts $stream ""
+  puts $stream "$title: [llength $rows]"
+  if {[llength $rows]} {
+    puts $stream [format "%-22s %-22s %10s %10s %10s  %s" port quantity block model difference side]
+    foreach row [by_size $rows] {
+      puts $stream [format "%-22s %-22s %10s %10s %10s  %s" {*}$row]
+    }
   }
 }
 close $stream
 foreach row $summary {
-  lassign $row quantity compared worst port over
-  say "$quantity: $compared ports, worst difference $worst ps at $port, $over over $limit ps"
+  lassign $row quantity compared worst port least least_port over
+  say "$quantity: $compared ports, most optimistic by $worst ps at $port, most pessimistic by $least ps at $least_port,\
+    $over over $limit ps"
 }
-say "wrote $::env(REPORT), [llength $differences] differences over $limit ps"
+say "wrote $::env(REPORT), [llength $optimistic] optimistic over $limit ps, [llength $pessimistic] pessimistic over\
+  [format %.0f [expr {100 * $pessimism_share}]]% of the period"
+
+# Fail an optimistic model
+if {[llength $optimistic]} {
+  give_up optimistic "[llength $optimistic] port quantities are optimistic by more than $limit ps, such as\
+    [lrange [lindex [by_size $optimistic] 0] 0 4]"
+}
 
 # Fail a missed expected failure
 if {[info exists ::env(EXPECT_FAIL)] && $::env(EXPECT_FAIL) ne ""} {

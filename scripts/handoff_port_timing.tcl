@@ -92,3 +92,47 @@ proc write_port_timing {file} {
   close $stream
   return $rows
 }
+
+# List the Liberty files of one corner
+proc handoff_libraries {flow_home seq_lib_dir fakeram_lib_dir corner} {
+  if {$corner ni {SS TT FF}} {
+    error "handoff: corner must be SS, TT or FF, not '$corner'"
+  }
+  set platform $flow_home/platforms/asap7
+  set libraries {}
+  foreach flavour {L R SL} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
+      lappend libraries $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$release
+    }
+    lappend libraries $seq_lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+    lappend libraries $fakeram_lib_dir/$macro.lib
+  }
+  return $libraries
+}
+
+# Find the rising clock's arrival at a register's clock pin
+# The late arrival serves max budgets and the early one min budgets, in ps
+# from the clock edge at the block's pin.
+proc pin_clock_arrival {pin clock side} {
+  sta::worst_slack_cmd max
+  set found ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^} [$path tag] -> path_clock] && $path_clock eq $clock} {
+        set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+          set found $time
+        }
+      }
+    }
+    $paths finish
+  }
+  if {$found eq ""} {
+    error "handoff: no $clock arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui $found]
+}
