@@ -47,7 +47,7 @@ Clocks
      - 100 MHz, shift mode only.
 
 The block's clock insertion, from the pin to the registers and macros on
-run-19's routed and extracted trees, is the figure to balance the four
+run-20's routed and extracted trees (the same as run-19's), is the figure to balance the four
 ports and their neighbours with. Every clock meets the specification's
 350 ps of insertion and 80 ps of skew at both corners:
 
@@ -111,11 +111,11 @@ Test
 In shift mode, drive ``scan_mode`` and ``scan_en`` high. Every functional
 clock then comes from ``scan_clk`` and the reset synchronizers are
 bypassed. Chains run from ``scan_in[k]`` to ``scan_out[k]``, 16 chains
-balanced to within one flop of each other (1,088 or 1,089 flops each in run-19, 17,422 in all),
+balanced to within one flop of each other (1,088 or 1,089 flops each in run-20, 17,422 in all),
 with a lockup latch wherever a chain changes clock domain.
 Hold ``scan_mode`` low in functional operation. From an unknown state,
 every ``scan_out`` bit is known after as many shift cycles as the longest
-chain has flops (1,089 in run-19, by a four-state simulation of the final
+chain has flops (1,089 in run-20, by a four-state simulation of the final
 netlist), so a tester can compare from that cycle on.
 
 The D inputs of the crossing registers are not timed in shift mode,
@@ -144,10 +144,10 @@ normally through SI). Each lane k holds 93 of them, 1,488 in the block.
 Power and IR drop
 -----------------
 
-On the bench's sustained workload the block draws 100.4 mW (run-19), with
+On the bench's sustained workload the block draws 100.4 mW (run-20), with
 44 mW of it taken as the macros' power (4, 2.5 and 1.5 mW for each
 256x128, 256x64 and 256x32 macro). Its own static IR drop is 2.14% on VDD
-and 2.19% on VSS (run-19). The limit of 3% is shared between the levels,
+and 2.19% on VSS (run-20). The limit of 3% is shared between the levels,
 because the drops add, so the top level's grid has about 1% left to the
 bumps. The SRAMs are fakeram models with a typical view only, so every
 figure that involves them (their timing with a 10% derate, their power)
@@ -285,14 +285,31 @@ more than 5 ps, and it lists pessimism over 5% of the port's clock period.
 Each comparison is in
 ``build/handoff/d2dx_port_MODE_CORNER_model_check.txt``.
 
-HANDOFF_FIGURES
+In run-20's views (``make handoff`` at ``c570b41`` on run-20's final
+database) no port is optimistic by more than 1.79 ps in either mode at
+any corner (the latest clock-to-output of ``cfg_irq`` at SS), the most
+pessimistic figure is 1.50 ps (the earliest clock-to-output of
+``tx_data[113]`` at SS), and no port is pessimistic by 5% of its clock
+period.
+
+The models take an ideal edge at each clock pin, because
+``write_timing_model`` gives no arc a clock slew axis and counts a clock
+pin's driving cell into every arc. The block's own constraints drive
+every input, clock pins included, with a BUFx4 cell. With it, at SS in
+run-20, the clock reaches the cfg_clk reference register 3.2 ps (early)
+and 3.7 ps (late) later than from an ideal edge, and rx_clk_0's 23.2 ps
+and 25.9 ps later, which includes the driver's own delay into the pin's
+capacitance (8.4 to 9.3 fF on the rx_clk pins). Your tool adds your clock
+driver's delay at the models' pins. The later arrival that a slow edge
+causes in the block's first clock stage is not in the models, so allow
+up to that difference on rx_data hold at the top level.
 
 Constraints
 ~~~~~~~~~~~
 
 The SDC files are plain: no ``source`` line and no procedure of the
 project or of the sign-off tool. There is one for each mode and corner,
-because two budgets count from a register near the mean clock arrival,
+because some budgets count from a register near the mean clock arrival,
 which the timer picks per corner:
 
 * AXI4-Lite and ``cfg_irq`` count 940 ps from cfg_clk at one register,
@@ -313,7 +330,7 @@ clock pin: add the register's arrival to an input delay and subtract it
 from an output delay, the late arrival for ``-max`` and the early one for
 ``-min``. That is how the model readback applies them. It loses the
 common clock path credit between the reference register and the port's
-register, HANDOFF_CRPR.
+register, so it is slightly pessimistic.
 
 ASAP7 has one set of extraction rules, so the three SPEF files carry the
 same resistance and capacitance.

@@ -10,27 +10,27 @@ in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 
 ![The tree-stage database that run-18 and run-19 share: lane regions along the south edge and up the notch's west side, replay and script macros in the north-west, capture in the north-east, hub logic between them](runs/floorplan_small.png)
 
-The design is **signed off**: run-19 ended with `SIGNOFF PASS d2dx_port:
-27 passed` from `signoff run signoff/d2dx_port.toml --record -j 5`, and
-every project check in the same `make signoff` recipe passed. Run-19 took
-run-18's databases through global route (a clean clone at `277b956`; no
-input of those stages has changed since), then ran the route stage with
-the post-route ECO of `b68ba8f`, the finish, the final ECO of `5ecf9e0`,
-and sign-off at `5ecf9e0`. Its figures below come from that run. A
-single `make signoff` from a clean checkout of this flow has not run in
-one piece: run-19's stages up to global route are those of run-18, which
-was one.
-The record is `runs/slew_repeater.rst`; `runs/floorplan.png` is the full
-floorplan picture with its legend and `runs/layout_final.png` the routed
-GDS. The hand-off views are built from run-19's database.
+The design is **signed off**: run-20, one `make signoff` of `c4da9fa`
+from a clean clone with `build/` linked to an empty folder, ended with
+`SIGNOFF PASS d2dx_port: 27 passed` from `signoff run
+signoff/d2dx_port.toml --record -j 5`, and every project check in the
+same recipe passed. It took 262 minutes on 15 cores, with other jobs beside it (the route
+stage 109.5 minutes at 41.6 GB). Its final DEF, netlist and threshold swaps are
+byte-identical to run-19's, which first signed the block off, so the
+figures below are run-20's and run-19's alike. The records are
+`runs/handoff_views.rst` (run-20) and `runs/slew_repeater.rst` (run-19);
+`runs/floorplan.png` is the full floorplan picture with its legend and
+`runs/layout_final.png` the routed GDS.
 
-Release 1.1 is commit `2e87796`, whose documents carry run-19's signed-off
-figures. Release 1.0 (commit `00da358`) carries run-17's figures and was
-not signed off.
+Release 1.2 is commit `RELEASE12`: the same block, with hand-off views
+that are right for hold and plain SDC, built by `make handoff` at
+`c570b41` from run-20's final database. Release 1.1 (commit `2e87796`)
+carries run-19's signed-off figures with the earlier views. Release 1.0
+(commit `00da358`) carries run-17's figures and was not signed off.
 
 ## Targets and results
 
-Figures come from run-19. Sign-off's figures are in `runs/signoff.csv`.
+Figures come from run-20 (equal to run-19's). Sign-off's figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -60,7 +60,7 @@ Figures come from run-19. Sign-off's figures are in `runs/signoff.csv`.
 | Gray bus arrival spread | at most 120 ps | 64 of 64 buses pass, worst 96.8 ps at SS, 37.1 ps at FF | same |
 | SLVT share | at most 35% of cells | 8.73% of 96,782 cells | SLVT check |
 
-## Sign-off of run-19
+## Sign-off of run-20
 
 | Check | Verdict | Figure |
 |---|---|---|
@@ -112,26 +112,34 @@ Closed:
   the scan shift simulation on the final netlist. A four-state flush from
   power-up (`make check-fourstate`) shows every scan_out bit known and
   shifting after as many cycles as the longest chain has flops (1,089),
-  and unknown on 14 chains one cycle sooner (run-19).
+  and unknown on 14 chains one cycle sooner (run-20, as run-19).
 - Floorplan, power grid, placement, clock trees, routing, the post-route
   ECO and the final ECO, all as scripts in `flow/` that `make` runs from a
-  clean checkout. Run-19 routed with no overflow and no router violation,
-  and sign-off passes on it (`SIGNOFF PASS d2dx_port: 27 passed`).
-- Setup and hold in both modes at every corner (run-19: +15.8 ps setup at
+  clean checkout. Run-20, one `make signoff` from a clean clone, routed
+  with no overflow and no router violation, and sign-off passes on it
+  (`SIGNOFF PASS d2dx_port: 27 passed`).
+- Setup and hold in both modes at every corner (run-20: +15.8 ps setup at
   SS after the final ECO's threshold swaps, +6.3 ps hold at FF).
-- Slew and capacitance: every pin within its limit (run-19: worst slew
+- Slew and capacitance: every pin within its limit (run-20: worst slew
   310.8 ps at SS). The post-route ECO sized six drivers and gave four
   long nets a repeater (`runs/slew_repeater.rst`).
 - Clock trees: every clock within 350 ps of insertion and 80 ps of skew at
-  SS and FF on the extracted route (run-19; the trees are run-18's,
+  SS and FF on the extracted route (run-20, whose trees equal run-18's,
   `runs/tree_balance.rst`), and the clock pin slew at TT.
 - Static IR drop: VDD 2.14%, VSS 2.19%.
 - Gray bus report: all 64 buses at SS and FF on the final layout.
 - Hand-off views: `make handoff` builds GDS, abstract LEF, netlist, SPEF,
-  the SDC of each mode and timing models at SS, TT and FF for both modes
-  from the final database, and reads each back (`make check-handoff`
-  shows each readback failing on a broken view). Run on run-19: the
-  models' latest clock-to-output is within 1.8 ps of the block's.
+  plain SDC and timing models for each mode at SS, TT and FF from the
+  final database, and reads each back (`make check-handoff` shows each
+  readback failing on a broken view). Each corner has a max model for
+  setup and a min model for hold, with the block's derates in their setup
+  and hold arcs; the readback fails where they are optimistic by more than
+  5 ps against the block's own timing. The plain SDC has every budget as
+  a number and no `source` line, and OpenSTA reads it without the sign-off
+  tool and finds the same worst slack per path group and port group as the
+  block's constraints, within 1 ps. On run-20's views the models are
+  optimistic by at most 1.79 ps and pessimistic by at most 1.50 ps, and
+  every plain SDC agrees with the block's constraints on every row.
 
 Open and known limits:
 
@@ -149,14 +157,38 @@ Open and known limits:
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0 and of lane 11.
-- The timing models' input setup and hold and their earliest
-  clock-to-output are optimistic, as `write_timing_model` writes them
-  (the integration notes give the figures); check port hold in flat
-  timing.
+- The timing models take an ideal edge at each clock pin, since
+  `write_timing_model` gives no arc a clock slew axis. Your tool adds its
+  clock driver's delay into the pin's capacitance, but not the later
+  arrival that a slow edge causes in the block's first clock stage
+  (the integration notes give the figures).
 - Hold repair after the tree and at global route stops at its buffer
   bound on scan_out ports, where it adds a buffer at each iteration
   without moving the endpoint (run-18 stopped there after 1,017 buffers
-  after the tree and 516 at global route; run-19 shares those stages).
+  after the tree and 516 at global route; run-19 shares those stages, and
+  run-20 rebuilt them with the same counts).
+
+## Hand-off
+
+`make -j 6 handoff` writes the views to `build/handoff/` from the final
+database and sign-off's extraction, and reads each one back with the
+tool that will use it. The integration notes give each view's contents
+and limits.
+
+| View | Files | Readback |
+|---|---|---|
+| Layout | `d2dx_port.gds` | KLayout: one top cell, its extent against the LEF |
+| Abstract | `d2dx_port.lef` | OpenROAD: size, pins, supply straps and the open notch against the block |
+| Netlist | `d2dx_port.v` | OpenROAD: links against the cell and macro LEFs |
+| Parasitics | `d2dx_port_SS.spef`, `_TT`, `_FF` | sign-off's extraction, copied |
+| Timing models | `d2dx_port_MODE_CORNER_max.lib` (setup) and `_min.lib` (hold) | OpenSTA: every port's setup and hold slack and latest and earliest clock-to-output against the block's own timing; fails where optimistic by more than 5 ps |
+| Constraints | `d2dx_port_MODE_CORNER.sdc`, plain SDC | OpenSTA without the sign-off tool: worst slack of every path group and port group and the unconstrained endpoints against the block's constraints, within 1 ps |
+
+`make check-handoff` gives each readback a broken view (a GDS cut in
+half, an abstract that covers the notch, a netlist with an unknown cell,
+a max model cut in half, a min model with one arc 50 ps late, an SDC with
+a `source` line), which it must reject. Both passed on run-20
+(`runs/handoff_views.rst`).
 
 ## Using the repository
 
@@ -172,7 +204,7 @@ Z3, and `make floorplan-picture` installs matplotlib.
 | `bash .ci/run` | The test command that CI runs: pytest, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan check and its two bad inputs, and `signoff run --early` |
 | `make place` | Synthesis, floorplan, scan swap and stitch, and placement in `build/orfs` |
 | `make final` | The flow to GDS: clock trees, routing with the post-route ECO, finishing, and the final ECO's threshold swaps |
-| `make handoff` | The hand-off views in `build/handoff` from the final database and sign-off's parasitics, each read back |
+| `make -j 6 handoff` | The hand-off views in `build/handoff` from the final database and sign-off's parasitics, each read back (about 20 minutes at six jobs) |
 | `make check-handoff` | Each hand-off readback on a broken view, which it must reject |
 | `make report-utilization` | Utilization over the L-shaped core at placement and on the final layout, and its bad input |
 | `make floorplan-picture` | `runs/floorplan.png` and `runs/floorplan_small.png` from the tree stage's database |
