@@ -365,7 +365,8 @@ and macros; utilization is over the L-shaped core (48,476 um2).
      - 27,213 at placement (56.1%), 27,728 routed (57.2%)
    * - run-20
      - one ``make signoff`` of ``c4da9fa`` from a clean clone; hand-off
-       views by ``make handoff`` at ``c570b41`` (``handoff_views.rst``)
+       views by ``make handoff`` at ``c570b41`` (``handoff_views.rst``);
+       release 1.2 is ``e55c9b6``
      - GDS and hand-off views
      - the same final DEF and netlist as run-19: -19.1 at the routed
        extraction, -8.5 on the final extraction, +15.8 after the final

@@ -1,6 +1,9 @@
 Hand-off views that hold for setup and hold, and run-20
 =======================================================
 
+Release 1.2 is commit ``e55c9b6``, whose documents carry this run and
+the views below.
+
 Run-19's hand-off views had two faults that a top-level owner would pay
 for. The timing models came straight from ``write_timing_model``, which
 keeps each output's latest clock-to-output only and sets the SDC's

@@ -22,7 +22,7 @@ figures below are run-20's and run-19's alike. The records are
 `runs/floorplan.png` is the full floorplan picture with its legend and
 `runs/layout_final.png` the routed GDS.
 
-Release 1.2 is commit `RELEASE12`: the same block, with hand-off views
+Release 1.2 is commit `e55c9b6`: the same block, with hand-off views
 that are right for hold and plain SDC, built by `make handoff` at
 `c570b41` from run-20's final database. Release 1.1 (commit `2e87796`)
 carries run-19's signed-off figures with the earlier views. Release 1.0
