@@ -101,10 +101,14 @@ check-fourstate:
 		--flush-short --expect-fail
 
 # flush every chain of the final netlist, then a chain file one flop short that must fail
+# The short file drops the last chain's last flop, ahead of its tail latch,
+# and moves the latch up one position.
 SCAN_SIM := $(BUILD)/scan_sim
 scan-sim:
 	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SCAN_SIM)/final
-	sed '$$d' $(RESULTS)/scan_chains.txt > $(SCAN_SIM)/short_chain.txt
+	awk 'NR == FNR { if ($$4 ~ /^SDF/) { drop = FNR; chain = $$1 } next } \
+		FNR == drop { next } FNR > drop && $$1 == chain { $$2 = $$2 - 1 } { print }' \
+		$(RESULTS)/scan_chains.txt $(RESULTS)/scan_chains.txt > $(SCAN_SIM)/short_chain.txt
 	python3 scripts/scan_shift_sim.py --expect-fail --reuse-build $(SCAN_SIM)/final $(RESULTS)/6_final.v $(SCAN_SIM)/short_chain.txt $(SCAN_SIM)/short_chain
 
 # the shift simulation's own good and bad case, about 20 s

@@ -19,24 +19,21 @@ unset_case_analysis [get_ports scan_en]
 # path from it is timed.
 unset_case_analysis [get_ports scan_mode]
 
-# Give the scan ports the shift mode's hold budget
-# In shift, scan_in and scan_out count from the mean scan_clk arrival over
-# every register, which lies before the core_clk registers' own mean and
-# after the lane registers'. The chain heads behind scan_in and the lane
-# flops before scan_out then missed hold in shift alone, which the flow,
+# Give scan_in the shift mode's hold budget
+# In shift, scan_in counts from the mean scan_clk arrival over every
+# register, which lies before the core_clk registers' own mean. The chain
+# heads behind scan_in then missed hold in shift alone, which the flow,
 # repairing only func, never saw (run-13: -24 ps at scan_in[6] to
-# addr[2]/SI, -63 ps at scan_out[1]). The hold budgets here are larger by
-# 50 ps on scan_in and 200 ps on scan_out, so that the flow's repair
-# covers them. func's 470 ps setup budget on scan_in stays, so that the
+# addr[2]/SI). The hold budget here is larger by 50 ps, so that the flow's
+# repair covers it. func's 470 ps setup budget on scan_in stays, so that the
 # hold delay that repair adds must fit under it: with 100 ps more hold and
 # that budget freed, repair put HB delay cells on the chain heads that
 # missed func setup at SS by up to 136.8 ps in run-16. With 50 ps and the
 # budget kept, the tree stage met both: func setup at SS +30.6 ps and shift
 # hold at FF +48.4 ps on the chain heads (cts-s1, estimated parasitics).
+# scan_out needs no such budget, since its tail latch holds it for half a
+# scan_clk period in shift.
 set_input_delay -min -50 {*}[at_mean_arrival core_clk] $scan_inputs
-for {set chain 0} {$chain < 16} {incr chain} {
-  set_output_delay -min -200 {*}[at_mean_arrival rx_clk_$chain] [get_ports [format {scan_out[%d]} $chain]]
-}
 
 # Give the AXI inputs the shift mode's hold budget
 # In shift, the AXI inputs count from the mean scan_clk arrival, which lies

@@ -85,16 +85,17 @@ set_output_delay -max 940 {*}$cfg_outside $axi_outputs
 set_output_delay -min 0 {*}$cfg_outside $axi_outputs
 
 # Scan ports, held static by the tester in functional operation
-# Each chain starts on core_clk or cfg_clk flops and ends on its lane's
-# rx_clk flops, so the ports are timed against those clocks, with half a
-# period each way.
+# Each chain starts on core_clk or cfg_clk flops and ends in a latch on its
+# lane's rx_clk, so the ports are timed against those clocks, with half a
+# period each way. The tail latch passes scan_out while rx_clk is low, so
+# scan_out's budget counts from the falling edge.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay -max 470 {*}[at_mean_arrival core_clk] $scan_inputs
 set_input_delay -min 0 {*}[at_mean_arrival core_clk] $scan_inputs
 for {set chain 0} {$chain < 16} {incr chain} {
   set scan_output [get_ports [format {scan_out[%d]} $chain]]
-  set_output_delay -max 500 {*}[at_mean_arrival rx_clk_$chain] $scan_output
-  set_output_delay -min 0 {*}[at_mean_arrival rx_clk_$chain] $scan_output
+  set_output_delay -max 500 -clock_fall {*}[at_mean_arrival rx_clk_$chain] $scan_output
+  set_output_delay -min 0 -clock_fall {*}[at_mean_arrival rx_clk_$chain] $scan_output
 }
 
 # Asynchronous resets

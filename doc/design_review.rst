@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own
 hazards. A second round read the plan against the requirements for the
-cases marked R. The table keeps each fault that held, its fix, and the
+cases marked R, and a third read the tail latch on each scan chain, the
+hold margins and the threshold recovery for the cases marked S. The table keeps each fault that held, its fix, and the
 test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``). Where a covering run does not pass yet, the row says so
 and the miss stands in ``signoff/pending``.
@@ -160,3 +161,53 @@ and the miss stands in ``signoff/pending``.
      - 32-beat blocks and a search window of ``DESKEW_DEPTH`` + 2 slots.
      - Model test ``test_search_never_pairs_markers_of_two_blocks``; bench
        ``test=deskew``
+   * - S1
+     - The four-state bench reads ``scan_out`` in the time step of
+       scan_clk's falling edge, when the tail latch has only just opened,
+       so after a flush of 1,089 cycles 14 of the 16 chains still showed an
+       unknown bit.
+     - moderate
+     - The flush counts one cycle more for a chain that ends in a latch,
+       which is what the bench needs at that instant. A tester strobes late
+       in the low phase, where the bit has passed.
+     - ``make check-fourstate`` (the flush and the flush one cycle short)
+   * - S2
+     - The shift simulation's short chain file dropped the file's last
+       line, which is now the tail latch, so the chain kept its length and
+       the expected failure did not come.
+     - moderate
+     - The short file drops the last chain's last flop and moves its
+       latch up one position.
+     - ``make scan-sim`` (expected failure on chain 15)
+   * - S3
+     - The post-route hold repair lifts an endpoint only to its own 5 ps
+       margin, below the +6.3 ps that sign-off read on run-19, and with
+       lower margins before routing more scan inputs reach it.
+     - moderate
+     - The post-route repair's margin is 8 ps on the routed extraction,
+       which sign-off's matches, and the earlier margin of 10 ps is set
+       from the measured spread between the placement estimate and the
+       extraction.
+     - ``make signoff`` (worst hold at FF in both modes)
+   * - S4
+     - A threshold swap of a capturing scan flop from LVT to RVT raises its
+       scan input hold by 1.6 to 3.4 ps at FF, and the final ECO's guard
+       counted only func violations.
+     - moderate
+     - Recovery keeps only swaps of logic cells off the clock, and is
+       taken back whole if the worst setup or hold falls.
+     - Final ECO log; ``make signoff``
+   * - S5
+     - A tester that parks scan_clk high keeps the tail latch closed, so
+       ``scan_out`` shows the bit before the last shift.
+     - minor
+     - The integration notes tell the tester to idle scan_clk low and to
+       strobe in the low phase.
+     - Scan shift simulation (strobes late in the low phase)
+   * - S6
+     - The new ``scan_out`` budget from the falling edge reads -342.4 ps
+       of setup at FF on a database stitched without tail latches.
+     - minor
+     - The constraint and the stitch change land together, and release
+       1.2's views keep their own constraints.
+     - ``make signoff`` from a clean checkout

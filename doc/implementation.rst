@@ -147,7 +147,15 @@ remaining flops by location, so that the chains are equal in length. In a
 chain the flops run by clock (cfg_clk, core_clk, tx_clk, rx_clk[k]), each
 clock's flops in a serpentine, with a lockup latch (DLLx1) clocked by the
 launching clock at every change of clock. A synchronizer's second stage
-follows its first, and no chain ends on a first stage. The chain file
+follows its first, and no chain ends on a first stage. Each chain ends in
+a latch of the same kind beside its tail flop, clocked with it, which
+drives ``scan_out``. The tail flops are lane flops, whose scan_clk
+arrival is early against the mean over every register that the tester's
+budget counts from, so without the latch ``scan_out`` missed hold in shift
+(run-13, -63 ps at ``scan_out[1]``), and the flow's repair of one mode
+could only cover it with a larger hold budget on the port, which it spent
+buffers on without mending (run-19, ``scan_out[5]``). The latch changes
+``scan_out`` half a scan_clk period after the edge that shifts the tail. The chain file
 ``scan_chains.txt`` beside the database lists every element.
 
 The flow buffers ports before global placement, when the scan inputs
@@ -296,14 +304,26 @@ builds only the 16 lane trees.
   M4 to M7.
 * After the tree, the constraints are read again, so that port budgets
   follow the mean clock arrival. Setup is then repaired, then hold (with a
-  15 ps margin), at placement parasitics. Hold repair may use the HB
+  10 ps margin), at placement parasitics. Hold repair may use the HB
   delay cells, which the platform's don't-use list otherwise bars with
   every weak cell, because the chain heads behind scan_in need about
   100 ps under the flow's scan_in budget. It is bounded at 1% of the
   instances in buffers, and the stage goes on when the bound is
   reached. In run-9 it mended the rest with about 450 buffers and then
   kept adding one at each iteration on scan inputs into cfg_clk flops that
-  it could not mend.
+  it could not mend, and up to run-20 it reached the bound after the tree
+  and at global route with a 15 ps margin.
+
+The hold margins are set from measured differences. On run-20's final
+database, endpoints that the placement estimate put at 10 to 15 ps read at
+most 7.5 ps lower with sign-off's extraction (2.8 ps at the 1st
+percentile), and the global route estimate's tail was shorter still (4.1 ps
+at the 1st percentile over endpoints under 50 ps). So the tree stage and
+global route repair hold to 10 ps, and the post-route ECO repairs what is
+left to 8 ps on the routed extraction, which sign-off's matches, to keep
+sign-off's worst hold at FF above run-19's +6.3 ps. With 15 ps before
+routing, about 4,000 scan inputs that sign-off passed with 10 ps or more
+stayed under the margin.
 
 The earlier trunk, halved five times to 32 taps with a stock tree below
 each, put twelve buffers between the core_clk mux and a register, and the
@@ -335,10 +355,10 @@ macros' views in both. Signals route on M2 to M7. The flow reads
 ``constraints/flow.sdc``, which is the func constraints with scan_en and
 scan_mode left free, so that scan paths are repaired on their functional
 clocks and the nets that scan_mode drives are buffered like any other. It
-also gives the scan ports a hold budget 50 ps (scan_in) and 200 ps
-(scan_out) larger than func's, because in shift those ports count from
-the mean scan_clk arrival over every register and the flow repairs one
-mode only. func's setup budget on scan_in stays, so the hold delay that
+also gives scan_in a hold budget 50 ps larger than func's, because in
+shift it counts from the mean scan_clk arrival over every register and the
+flow repairs one mode only. scan_out needs no such budget, since its tail
+latch holds it. func's setup budget on scan_in stays, so the hold delay that
 repair adds on the chain heads must fit under it. The stock metrics reports
 are skipped, because with scan_en free they time every path from each
 input without end. The thread count is pinned at 8 through the
@@ -391,8 +411,12 @@ longest with its loads 118 um from the driver.
 
 The routing of the changed nets costs some setup slack (18.7 ps on the
 worst path in run-19), so ``make final`` ends with a final ECO on the
-finished database. It reads the final extraction, swaps thresholds on
-paths within 15 ps of setup (``flow/eco_final.tcl``), and makes the swaps
+finished database. It reads the final extraction, first swaps logic
+cells off the clock to a higher threshold where setup allows (OpenROAD's
+power recovery, with its size changes and every flop, latch and clock
+cell taken back), then swaps thresholds down on paths within 18 ps of
+setup (``flow/eco_final.tcl``). The recovery is taken back whole if the
+worst setup or hold falls. The ECO makes the swaps
 on the database alone (``flow/eco_final_apply.py``), because in the
 timer's session the global router destroyed the wires of each swapped
 cell's nets. A swap keeps the footprint, so no routing follows. The DEF

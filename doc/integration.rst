@@ -88,7 +88,7 @@ Port budgets by mode:
      - 940 ps each way on cfg_clk
      - 3 ns to scan_clk
    * - ``scan_in``, ``scan_out``
-     - held static; timed with 470 ps in and 500 ps out to keep them bounded
+     - held static; timed with 470 ps in and 500 ps out to keep them bounded, ``scan_out`` from the falling edge
      - 3 ns each way to scan_clk
    * - Resets
      - asynchronous
@@ -112,7 +112,11 @@ In shift mode, drive ``scan_mode`` and ``scan_en`` high. Every functional
 clock then comes from ``scan_clk`` and the reset synchronizers are
 bypassed. Chains run from ``scan_in[k]`` to ``scan_out[k]``, 16 chains
 balanced to within one flop of each other (1,088 or 1,089 flops each in run-20, 17,422 in all),
-with a lockup latch wherever a chain changes clock domain.
+with a lockup latch wherever a chain changes clock domain. A latch at the
+tail of each chain passes its last bit to ``scan_out`` on the falling edge
+of scan_clk, so a tester idles scan_clk low, strobes ``scan_out`` in the low phase, at least
+3 ns before the next rising edge, and ``scan_out`` keeps its value for
+half a period after that edge whatever the tail's clock arrival.
 Hold ``scan_mode`` low in functional operation. From an unknown state,
 every ``scan_out`` bit is known after as many shift cycles as the longest
 chain has flops (1,089 in run-20, by a four-state simulation of the final
@@ -314,7 +318,7 @@ which the timer picks per corner:
 
 * AXI4-Lite and ``cfg_irq`` count 940 ps from cfg_clk at one register,
   and in func mode ``scan_in`` counts from core_clk and ``scan_out`` from
-  its lane's rx_clk in the same way.
+  the falling edge of its lane's rx_clk in the same way.
 * In shift mode every port counts 3 ns from scan_clk at one register.
 
 Such a budget keeps its figure and names its register with

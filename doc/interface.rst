@@ -123,8 +123,11 @@ rising edge of ``tx_clk``. An idle transmit word has ``tx_valid`` low and
 data zero.
 
 Scan outputs. ``scan_out`` is 0 in the RTL and in the synthesized netlist.
-After scan insertion, ``scan_out[k]`` is driven by the last flop of chain k.
-It is never unknown once reset has acted, except where a chain ends in a
+After scan insertion, ``scan_out[k]`` is driven by a latch behind the last
+flop of chain k. The latch is transparent while that flop's clock is low,
+so ``scan_out[k]`` changes after the falling edge and holds through the
+next rising edge. Sample it late in the low phase, before the rising edge
+that shifts the chain. It is never unknown once reset has acted, except where a chain ends in a
 data flop without reset, which is defined only after the logic first loads
 it. The value is meaningful only in shift, with ``scan_mode`` and
 ``scan_en`` high.

@@ -105,7 +105,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+# The hold margin after the tree and at global route leaves the post-route
+# ECO little to mend at its own 8 ps. On run-20's final database, endpoints
+# that the placement estimate put at 10 to 15 ps read at most 7.5 ps less
+# with sign-off's extraction (2.8 ps at the 1st percentile, 5.4 ps at the
+# 0.1st), so about 1 in 100 of those at 10 ps reaches the ECO. The former
+# 15 ps kept about 4,000 endpoints under the margin that sign-off passed
+# with 10 ps or more, and repair stopped at its buffer bound on them.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 # Timing and slew are repaired again on the global route's parasitics

@@ -31,10 +31,10 @@ foreach inst [$block getInsts] {
   dict set footprints [$inst getName] [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
 }
 
-# Swap thresholds on paths within the margin
-# The margin covers the difference between the flow's extraction and
-# sign-off's, which was 5.8 ps on run-18's worst path.
-set margin 15
+# Set the setup margin
+# Sign-off reads the same extraction as this session, and 18 ps keeps its
+# worst setup at SS above run-19's +15.8 ps.
+set margin 18
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -45,8 +45,73 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
 # destroyed the detailed wires of the 85 nets of the 35 swapped cells,
 # which sign-off's lvs check found open in run-19's first final ECO.
 global_route -start_incremental
-if {[sta::worst_slack_cmd max] < $margin} {
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# Find the clock tree's cells
+set clock_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set clock_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
+
+# Swap logic cells to a higher threshold where setup allows
+# Power recovery ignores -setup_margin here and keeps a change while the
+# worst slack stays above half its start (15.8 to 8.0 ps on run-20). The
+# kit's Liberty has no cell_footprint, so -match_cell_footprint lets it size
+# cells too (INVx2 to INVx1), which moves pins. It also swaps flops and
+# latches, whose scan input hold rises by up to 3.4 ps at FF from LVT to
+# RVT. Size changes, flops, latches, clock gates and clock tree cells are
+# taken back, so that only logic off the clock slows down and hold gets no
+# worse, and the setup repair below restores the margin.
+repair_timing -recover_power 100 -match_cell_footprint -verbose
+set kept 0
+set taken_back 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set original [dict get $before $name]
+  if {$master eq $original} {
+    continue
+  }
+  set same_size [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] eq [dict get $footprints $name]}]
+  set sequential [regexp {^(SDF|DFF|DHL|DLL|ICG)} $original]
+  if {$same_size && !$sequential && ![dict exists $clock_cells $name]} {
+    incr kept
+  } else {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
+    incr taken_back
+  }
+}
+puts "eco_final: power recovery kept $kept threshold swaps and took back $taken_back other changes"
+
+# Swap thresholds down on paths within the margin
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin} {
   repair_timing -setup -setup_margin $margin -sequence "vt_swap" -verbose
+}
+
+# Take the recovery back whole if setup or hold fell
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco_final: worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps" \
+  $setup_before $setup_after $hold_worst_before $hold_worst_after]
+if {$setup_after < min($setup_before, $margin) || $hold_worst_after < $hold_worst_before - 0.1} {
+  foreach inst [$block getInsts] {
+    set original [dict get $before [$inst getName]]
+    if {[[$inst getMaster] getName] ne $original} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$original] 0]
+    }
+  }
+  puts "eco_final: recovery taken back whole"
+  if {$setup_before < $margin} {
+    repair_timing -setup -setup_margin $margin -sequence "vt_swap" -verbose
+  }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

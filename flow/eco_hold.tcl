@@ -230,10 +230,12 @@ if {[sta::worst_slack_cmd max] < 10} {
 }
 
 # Repair hold within a bound
-# The bound stops the repair where it adds buffers without moving an
-# endpoint, as it did after the tree and at global route.
+# This extraction is the one that sign-off reads, less the routes of the
+# cells changed here, so the 8 ps margin keeps sign-off's worst hold at FF
+# above run-19's +6.3 ps with 1.7 ps for those routes. The bound stops the
+# repair where it adds buffers without moving an endpoint.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 0.5 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 0.5 -verbose} message]} {
   puts "eco: hold repair stopped at its buffer bound: $message"
 }
 

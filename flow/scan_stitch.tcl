@@ -1,7 +1,6 @@
 # Scan chain stitching
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set chains 16
 
 # Tell repeaters from logic on a clock or test path
@@ -30,6 +29,50 @@ proc scan_port_buffer {name pin_x pin_y} {
     [$buffer findITerm $supply] connect $net
   }
   return $buffer
+}
+
+# Place a latch beside a flop, clocked with it, and pass the chain through it
+# The latch is transparent while the flop's clock is low. It sits on the
+# flop's side that keeps it in the flop's region, and it returns the net
+# of its output.
+proc scan_latch {flop latch_name chain_net} {
+  set block [ord::get_db_block]
+  regexp {_ASAP7_75t_(\w+)$} [[$flop getMaster] getName] -> vt
+  set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$vt]
+  if {$latch_master eq "NULL"} {
+    error "scan_stitch: no DLLx1_ASAP7_75t_$vt"
+  }
+  set latch [odb::dbInst_create $block $latch_master $latch_name]
+  if {$latch eq "NULL"} {
+    error "scan_stitch: cannot create $latch_name"
+  }
+  lassign [$flop getLocation] x y
+  set latch_x [expr {$x + [[$flop getMaster] getWidth]}]
+  set group [$flop getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $latch
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    if {$latch_x + [$latch_master getWidth] > [$box xMax]} {
+      set latch_x [expr {max([$box xMin], $x - [$latch_master getWidth])}]
+    }
+  }
+  $latch setOrient [$flop getOrient]
+  $latch setLocation $latch_x $y
+  $latch setPlacementStatus PLACED
+  foreach iterm [$latch getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      set supply [[$flop findITerm [[$iterm getMTerm] getName]] getNet]
+      if {$supply ne "NULL"} {
+        $iterm connect $supply
+      }
+    }
+  }
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect $chain_net
+  set latch_net [odb::dbNet_create $block ${latch_name}_q]
+  [$latch findITerm Q] connect $latch_net
+  return $latch_net
 }
 
 # Order a cluster as a snake of bands across its longer side
@@ -542,44 +585,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     foreach flop [lindex $item 0] {
       set domain [dict get $domain_of [$flop getId]]
       if {$previous ne "" && $domain ne $previous_domain} {
-        regexp {_ASAP7_75t_(\w+)$} [[$previous getMaster] getName] -> vt
-        set latch_master [$db findMaster DLLx1_ASAP7_75t_$vt]
-        if {$latch_master eq "NULL"} {
-          error "scan_stitch: no DLLx1_ASAP7_75t_$vt"
-        }
         set latch_name scan_lockup_${chain}_[llength $changes]
-        set latch [odb::dbInst_create $block $latch_master $latch_name]
-        if {$latch eq "NULL"} {
-          error "scan_stitch: cannot create $latch_name"
-        }
-        # Place it beside the flop, on the side that keeps it in the flop's region
-        lassign [$previous getLocation] x y
-        set latch_x [expr {$x + [[$previous getMaster] getWidth]}]
-        set group [$previous getGroup]
-        if {$group ne "NULL"} {
-          $group addInst $latch
-          set box [lindex [[$group getRegion] getBoundaries] 0]
-          if {$latch_x + [$latch_master getWidth] > [$box xMax]} {
-            set latch_x [expr {max([$box xMin], $x - [$latch_master getWidth])}]
-          }
-        }
-        $latch setOrient [$previous getOrient]
-        $latch setLocation $latch_x $y
-        $latch setPlacementStatus PLACED
-        foreach iterm [$latch getITerms] {
-          set type [[$iterm getMTerm] getSigType]
-          if {$type eq "POWER" || $type eq "GROUND"} {
-            set supply [[$previous findITerm [[$iterm getMTerm] getName]] getNet]
-            if {$supply ne "NULL"} {
-              $iterm connect $supply
-            }
-          }
-        }
-        [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-        [$latch findITerm D] connect $chain_net
-        set chain_net [odb::dbNet_create $block ${latch_name}_q]
-        [$latch findITerm Q] connect $chain_net
-        puts $chain_channel "$chain $position $latch_name [$latch_master getName] $previous_domain"
+        set chain_net [scan_latch $previous $latch_name $chain_net]
+        puts $chain_channel "$chain $position $latch_name [[[$block findInst $latch_name] getMaster] getName] $previous_domain"
         incr position
         lappend changes "$previous_domain>$domain"
       }
@@ -596,7 +604,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set previous_domain $domain
     }
   }
-  set length [expr {$position - [llength $changes]}]
+
+  # Hold the chain's output in a latch at its tail
+  # scan_out then changes on the falling edge of the tail's clock and stays
+  # through the rising edge, so its hold in shift no longer depends on how
+  # early the lane tree clocks the tail against the mean scan_clk arrival
+  # that the tester's budget counts from.
+  set latch_name scan_out_latch_$chain
+  set chain_net [scan_latch $previous $latch_name $chain_net]
+  puts $chain_channel "$chain $position $latch_name [[[$block findInst $latch_name] getMaster] getName] $previous_domain"
+  incr position
+  set length [expr {$position - [llength $changes] - 1}]
   lappend lengths $length
   incr latch_total [llength $changes]
 
@@ -705,5 +723,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 if {[llength $broken]} {
   error "scan_stitch: chains $broken do not trace from scan_in to scan_out"
 }
-puts "scan_stitch: $flop_count flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latch_total lockup latches, every chain traced"
+puts "scan_stitch: $flop_count flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $latch_total lockup latches and $chains tail latches, every chain traced"
 puts "scan_stitch: chains written to $chain_file"

@@ -61,14 +61,20 @@ done
 echo "fourstate: netlist $NETLIST"
 
 # take the flush length from the longest chain
-# Lockup latches pass data in the same cycle, so only the scan flops count.
+# Lockup latches pass data in the same cycle, so only the scan flops count,
+# except a latch at a chain's tail. The bench reads scan_out in the time
+# step of the falling edge, when that latch has only just opened, so it
+# sees the bit of the cycle before and the chain needs one cycle more.
 if [ -n "$CHAINS" ]; then
   [ -s "$CHAINS" ] || fail "missing or empty chain file $CHAINS"
-  LONGEST=$(awk '$4 ~ /^SDF/ { flops[$1]++ } END { for (chain in flops) if (flops[chain] > most) most = flops[chain]; print most + 0 }' "$CHAINS")
-  [ "$LONGEST" -gt 0 ] || fail "no scan flops in $CHAINS"
+  LONGEST=$(awk '$4 ~ /^SDF/ { flops[$1]++ }
+    { if (!($1 in last) || $2 > last[$1]) { last[$1] = $2; tail[$1] = ($4 ~ /^DLL/) } }
+    END { for (chain in flops) if (flops[chain] + tail[chain] > most) most = flops[chain] + tail[chain]; print most + 0 }' "$CHAINS")
+  FLOPS=$(awk '$4 ~ /^SDF/ { flops[$1]++ } END { for (chain in flops) if (flops[chain] > most) most = flops[chain]; print most + 0 }' "$CHAINS")
+  [ "$FLOPS" -gt 0 ] || fail "no scan flops in $CHAINS"
   FLUSH=$((LONGEST - FLUSH_SHORT))
   PLUSARGS+=("+flush_cycles=$FLUSH")
-  echo "fourstate: longest chain $LONGEST flops in $CHAINS, flush of $FLUSH cycles"
+  echo "fourstate: longest chain $FLOPS flops in $CHAINS, $LONGEST cycles to its scan_out as the bench reads it, flush of $FLUSH cycles"
 fi
 echo "fourstate: work folder $WORK"
 mkdir -p "$WORK/cells" "$WORK/memories"

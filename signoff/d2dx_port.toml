@@ -116,6 +116,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch at each change of clock domain along a scan chain holds the data half a cycle, so shifting across domains with different tree delays keeps its hold margin"
 
+[[allow]]
+what = "latch"
+names = ["scan_out_latch_*"]
+reason = "a latch at each chain's tail passes the shifted bit to scan_out on the falling edge of the tail's clock, so scan_out holds through the rising edge whatever the tail's clock arrival against the tester's reference"
+
 # AXI byte address bits
 [[allow]]
 what = "unread_input"
