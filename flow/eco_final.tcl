@@ -92,8 +92,10 @@ foreach inst [$block getInsts] {
 puts "eco_final: power recovery kept $kept threshold swaps and took back $taken_back other changes"
 
 # Swap thresholds down on paths within the margin
+# The repair's last phase sizes cells when swaps alone miss the margin
+# (BUFx2 to BUFx4 on run-20 at 18 ps), which a routed database can't take.
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin} {
-  repair_timing -setup -setup_margin $margin -sequence "vt_swap" -verbose
+  repair_timing -setup -setup_margin $margin -sequence "vt_swap" -skip_last_gasp -verbose
 }
 
 # Take the recovery back whole if setup or hold fell
@@ -110,7 +112,7 @@ if {$setup_after < min($setup_before, $margin) || $hold_worst_after < $hold_wors
   }
   puts "eco_final: recovery taken back whole"
   if {$setup_before < $margin} {
-    repair_timing -setup -setup_margin $margin -sequence "vt_swap" -verbose
+    repair_timing -setup -setup_margin $margin -sequence "vt_swap" -skip_last_gasp -verbose
   }
 }
 report_worst_slack -max -digits 1
