@@ -22,6 +22,9 @@ report_worst_slack -min -digits 1
 set hold_before [sta::endpoint_violation_count min]
 
 # Note each cell's footprint before the swaps
+# The procs below read these tables, and ORFS may source this script
+# inside a proc, so they are global.
+global before footprints clock_cells
 set block [ord::get_db_block]
 set footprints [dict create]
 set before [dict create]
@@ -61,42 +64,56 @@ foreach net [$block getNets] {
   }
 }
 
+# Take back every change but a threshold swap
+# The kit's Liberty has no cell_footprint, so the resizer counts every cell
+# of one function as the same footprint. Its threshold repair turned the
+# delay cell hold6532 (HB4xp67) on a scan_out path into a BUFx4 on run-20,
+# and power recovery with -match_cell_footprint sized INVx2 to INVx1, which
+# moves pins. With logic_only, flops, latches, clock gates and clock tree
+# cells are taken back as well.
+proc take_back_changes {logic_only} {
+  set kept 0
+  set taken_back 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set original [dict get $::before $name]
+    if {$master eq $original} {
+      continue
+    }
+    set same_size [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] eq [dict get $::footprints $name]}]
+    set protected [expr {$logic_only && ([regexp {^(SDF|DFF|DHL|DLL|ICG)} $original] || [dict exists $::clock_cells $name])}]
+    if {$same_size && !$protected} {
+      incr kept
+    } else {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
+      incr taken_back
+    }
+  }
+  return [list $kept $taken_back]
+}
+
 # Swap logic cells to a higher threshold where setup allows
 # Power recovery ignores -setup_margin here and keeps a change while the
-# worst slack stays above half its start (15.8 to 8.0 ps on run-20). The
-# kit's Liberty has no cell_footprint, so -match_cell_footprint lets it size
-# cells too (INVx2 to INVx1), which moves pins. It also swaps flops and
-# latches, whose scan input hold rises by up to 3.4 ps at FF from LVT to
-# RVT. Size changes, flops, latches, clock gates and clock tree cells are
-# taken back, so that only logic off the clock slows down and hold gets no
-# worse, and the setup repair below restores the margin.
+# worst slack stays above half its start (15.8 to 8.0 ps on run-20). Flops
+# and latches are left alone because their scan input hold rises by up to
+# 3.4 ps at FF from LVT to RVT, so only logic off the clock slows down and
+# hold gets no worse. The setup repair below restores the margin.
 repair_timing -recover_power 100 -match_cell_footprint -verbose
-set kept 0
-set taken_back 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  set original [dict get $before $name]
-  if {$master eq $original} {
-    continue
-  }
-  set same_size [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] eq [dict get $footprints $name]}]
-  set sequential [regexp {^(SDF|DFF|DHL|DLL|ICG)} $original]
-  if {$same_size && !$sequential && ![dict exists $clock_cells $name]} {
-    incr kept
-  } else {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
-    incr taken_back
-  }
-}
+lassign [take_back_changes 1] kept taken_back
 puts "eco_final: power recovery kept $kept threshold swaps and took back $taken_back other changes"
 
 # Swap thresholds down on paths within the margin
 # The repair's last phase sizes cells when swaps alone miss the margin
 # (BUFx2 to BUFx4 on run-20 at 18 ps), which a routed database can't take.
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin} {
-  repair_timing -setup -setup_margin $margin -sequence "vt_swap" -skip_last_gasp -verbose
+proc repair_setup_by_threshold {margin} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $margin} {
+    repair_timing -setup -setup_margin $margin -sequence "vt_swap" -skip_last_gasp -verbose
+    lassign [take_back_changes 0] kept taken_back
+    puts "eco_final: setup repair took back $taken_back changes that were not threshold swaps"
+  }
 }
+repair_setup_by_threshold $margin
 
 # Take the recovery back whole if setup or hold fell
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -111,9 +128,7 @@ if {$setup_after < min($setup_before, $margin) || $hold_worst_after < $hold_wors
     }
   }
   puts "eco_final: recovery taken back whole"
-  if {$setup_before < $margin} {
-    repair_timing -setup -setup_margin $margin -sequence "vt_swap" -skip_last_gasp -verbose
-  }
+  repair_setup_by_threshold $margin
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
