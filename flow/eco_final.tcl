@@ -103,6 +103,35 @@ repair_timing -recover_power 100 -match_cell_footprint -verbose
 lassign [take_back_changes 1] kept taken_back
 puts "eco_final: power recovery kept $kept threshold swaps and took back $taken_back other changes"
 
+# Take back the swaps of drivers over the slew limit
+# Recovery does not check slew. In run-21 it swapped the BUFx2 _095444_,
+# which drives ten loads, from SLVT to RVT, and sign-off read 331.5 ps at SS
+# on them against 320 ps.
+for {set round 0} {$round < 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end
+  set slew_report [sta::redirect_string_end]
+  set slew_drivers [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] ne [dict get $before $name]} {
+          dict set slew_drivers $name 1
+        }
+      }
+    }
+  }
+  if {![dict size $slew_drivers]} {
+    break
+  }
+  foreach name [dict keys $slew_drivers] {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $before $name]] 0]
+  }
+  puts "eco_final: [dict size $slew_drivers] swaps over the slew limit taken back"
+}
+
 # Swap thresholds down on paths within the margin
 # The repair's last phase sizes cells when swaps alone miss the margin
 # (BUFx2 to BUFx4 on run-20 at 18 ps), which a routed database can't take.
