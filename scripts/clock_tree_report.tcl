@@ -141,10 +141,13 @@ foreach clock $clock_names {
   }
 
   # Keep each receive clock inside its own lane
+  # The latch at the tail of lane k's scan chain stands beside the lane's
+  # last flop and is clocked with it, so it counts as the lane's.
   if {[regexp {^rx_clk_(\d+)$} $clock -> lane]} {
     set outside 0
     foreach sink $ordered {
-      if {![string match [format {gen_lane\[%d\].*} $lane] [lindex $sink 0]]} {
+      set name [lindex $sink 0]
+      if {![string match [format {gen_lane\[%d\].*} $lane] $name] && ![string match "scan_out_latch_$lane/*" $name]} {
         incr outside
       }
     }
