@@ -415,8 +415,9 @@ finished database. It reads the final extraction, first swaps logic
 cells off the clock to a higher threshold where setup allows (OpenROAD's
 power recovery, with its size changes and every flop, latch and clock
 cell taken back), then swaps thresholds down on paths within 18 ps of
-setup (``flow/eco_final.tcl``). The recovery is taken back whole if the
-worst setup or hold falls. The ECO makes the swaps
+setup (``flow/eco_final.tcl``). A recovery swap whose driver then puts a
+net over its slew limit is taken back, since the recovery checks no slew,
+and the recovery is taken back whole if the worst setup or hold falls. The ECO makes the swaps
 on the database alone (``flow/eco_final_apply.py``), because in the
 timer's session the global router destroyed the wires of each swapped
 cell's nets. A swap keeps the footprint, so no routing follows. The DEF

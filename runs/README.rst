@@ -387,6 +387,19 @@ and macros; utilization is over the L-shaped core (48,476 um2).
      - 0
      - not run
      - 27,700.7 at global route (96,424 cells, 14,358.1 of standard cells)
+   * - run-21
+     - one ``make signoff`` of ``fa0ba21`` from a clean clone
+       (``hold_repair.rst``); not signed off (routing, slack, electrical)
+     - GDS
+     - +0.7 at global route, -23.8 at the routed extraction, +10.2 after
+       the post-route sizing, -11.1 on the final extraction, +19.4 after
+       the final ECO; +19.4 at sign-off
+     - 0 after each repair and at sign-off
+     - every repair ended at its margin (10 ps, 10 ps, 8 ps); -8.0 at FF
+       at sign-off on one endpoint
+     - 0
+     - 38,113 to 1 after 30 iterations, 1 after the post-route ECO
+     - 27,704.3 routed (57.2%; 96,452 cells, 14,361.8 of standard cells)
 
 RTL freeze is declared at the RTL of ``4151aab`` after run-7, with the
 outline given in the implementation notes (section Outline).

@@ -281,3 +281,117 @@ The same recovery at global route (sizing allowed) saved 108 um2 (0.75%)
 and 14% of leakage, but it added 40 setup violators that nothing after it
 in the stage repairs, and a setup repair after it stopped on GRT-0228.
 It is not in the flow.
+
+Run-21
+------
+
+Run-21 is one ``make signoff`` of ``fa0ba21`` from a clean clone, with
+``build/`` linked to an empty folder (15 cores, 2 h 59 min, the route
+stage 65 minutes at 40.7 GB). Its tree and global route databases equal
+t21's (the same 4_1_cts sha1). Every hold repair ended on its own::
+
+    [INFO RSZ-0032] Inserted 871 hold buffers.      (4_1_cts.log, ended at 10.001 ps)
+    [INFO RSZ-0032] Inserted 385 hold buffers.      (5_1_grt.log, ended at 10.013 ps)
+        final |       0 |      27 |            0 |    +0.0% |   8.088 |   0.000 | u_tx_path.u_pipeline.beat_c[124]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 27 hold buffers.       (5_2_route.log, post-route ECO)
+
+The final ECO then read the final extraction and recovered power::
+
+    eco_final: power recovery kept 3070 threshold swaps and took back 2173 other changes
+    eco_final: worst setup -11.1 to 19.4 ps, worst hold -8.0 to -8.0 ps
+    eco_final: 3093 cells swapped to another threshold
+
+Sign-off gave ``SIGNOFF FAIL d2dx_port (not signed off): 24 passed;
+failed: routing, slack, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run-19 and run-20
+     - Run-21
+   * - Hold repair after the tree
+     - 1,017 logged (1,127 placed), at the bound
+     - 871 logged (951 placed), ended at 10 ps
+   * - Hold repair at global route
+     - 516, at the bound
+     - 385, ended at 10 ps
+   * - Hold repair after routing
+     - 3
+     - 27, ended at 8 ps
+   * - Hold buffers in the final netlist
+     - 1,644
+     - 1,363
+   * - Cells after the final ECO
+     - 96,782
+     - 96,452
+   * - Standard-cell area
+     - 14,385.2 um2
+     - 14,361.8 um2
+   * - Power at TT on the workload
+     - 100.43 mW
+     - 100.15 mW
+   * - Leakage at TT
+     - 1.36 mW
+     - 1.19 mW
+   * - SLVT share
+     - 8.73%
+     - 6.32%
+   * - Setup at SS
+     - +15.8 ps
+     - +19.4 ps
+   * - Hold at FF
+     - +6.3 ps
+     - -8.0 ps (one endpoint)
+   * - Worst slew at SS
+     - 310.8 ps
+     - 331.5 ps (11 pins on one net over 320 ps)
+   * - Router markers
+     - 0
+     - 1
+   * - core_clk insertion and skew at SS
+     - 345.4 ps, 65.5 ps
+     - 380.7 ps, 96.9 ps
+   * - core_clk skew at FF
+     - 74.8 ps
+     - 100.9 ps
+   * - IR drop, VDD and VSS
+     - 2.14%, 2.19%
+     - 2.18%, 1.98%
+   * - Gray buses, worst delay and spread at SS
+     - 215.3 ps, 96.8 ps
+     - 210.6 ps, 95.6 ps
+
+The hold, area, cell and power targets are met, and no repair stage ends
+at its bound. Four misses stand, each in ``signoff/pending``.
+
+* One hold endpoint, ``u_cfg.prbs_seed[4]`` to ``u_tx_path.u_prbs.state[4]/D``
+  (cfg_clk to core_clk), reads -8.0 ps at FF. The post-route ECO's setup
+  repair sized cells on that path, its hold repair ended at +8.1 ps with
+  wire-load estimates on the changed nets (EST-0027), and the route of
+  those nets lost 16 ps. The final ECO only swaps thresholds.
+* The power recovery swapped the BUFx2 ``_095444_``, which drives ten loads,
+  from SLVT to RVT, and 11 pins read up to 331.5 ps at SS against 320 ps.
+  The final ECO now takes back the swap of every driver of a net over the
+  limit (``50c48b2``). On run-21's database before its final ECO it took
+  back 2 swaps and kept 3,092, setup ended at +19.4 ps, and
+  ``report_check_types -max_slew -violators`` found no violator at SS
+  after the swaps were applied (11 on run-21's own final database).
+* Detailed routing kept one M4 spacing marker, 61 nm between the access
+  wire of pin ``rx_valid[15]`` and the notch's routing obstruction, from
+  its 5th iteration to its 30th, and the post-route ECO's route kept it. A
+  reroute of that net alone on a copy was stopped by the machine's memory
+  limit while sign-off ran beside it, and was not run again.
+* core_clk's tree came out about 35 ps slower at its latest sinks than
+  run-20's (the trunk net ``core_clk_tree/Y`` carries 67.8 fF against
+  56.4 fF), so the clock tree report reads 380.7 ps of insertion and
+  96.9 ps of skew at SS and 100.9 ps of skew at FF. Run-20 had 4.6 ps of
+  insertion margin. The stage that moved the trunk's loads was not found.
+
+The clock tree report also failed every receive clock on run-21, because
+it did not count the tail latch, which the lane's clock drives, as the
+lane's. With that fixed (``e33b27b``) the report reads every receive clock
+passing on the same layout. The design review did not catch it.
+
+Not run: a second full run with the slew fix, the hand-off views of
+run-21, and the removal census on run-21's buffers.

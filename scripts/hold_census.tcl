@@ -162,8 +162,8 @@ proc instances_of {pins} {
 }
 
 # Write every endpoint's hold slack, and the paths under the limit
-proc write_endpoints {tag} {
-  set file [open $::output.$tag.ends.tsv w]
+proc write_endpoint_table {path} {
+  set file [open $path w]
   puts $file "pin\tkind\tslack_ps"
   set count 0
   set worst inf
@@ -178,6 +178,11 @@ proc write_endpoints {tag} {
     set worst [expr {min($worst, $slack)}]
   }
   close $file
+  return [list $count $worst]
+}
+
+proc write_endpoints {tag} {
+  lassign [write_endpoint_table $::output.$tag.ends.tsv] count worst
   say "$tag: $count constrained endpoints, worst hold slack [format %.2f $worst] ps"
 
   set ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::path_limit]
@@ -504,17 +509,7 @@ if {"removal" in $steps} {
     say "removing [llength $cells] hold buffers feeding $label"
     set undo [bypass $cells]
     estimate_parasitics -placement
-    set file [open $output.removed_[string map {: _ / _} $label].tsv w]
-    puts $file "pin\tkind\tslack_ps"
-    foreach pin [sta::endpoints] {
-      set slack [get_property $pin slack_min]
-      if {![string is double -strict $slack] || abs($slack) > 1e6} {
-        continue
-      }
-      set name [get_full_name $pin]
-      puts $file "$name\t[endpoint_kind $name]\t[format %.3f $slack]"
-    }
-    close $file
+    write_endpoint_table $output.removed_[string map {: _ / _} $label].tsv
     say "without $label: worst hold slack [format %.2f [expr {[sta::worst_slack_cmd min] * $ps_scale}]] ps"
     restore $undo
   }

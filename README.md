@@ -10,27 +10,42 @@ in SystemVerilog and implemented on ASAP7 in OpenROAD-flow-scripts at a
 
 ![The tree-stage database that run-18 and run-19 share: lane regions along the south edge and up the notch's west side, replay and script macros in the north-west, capture in the north-east, hub logic between them](runs/floorplan_small.png)
 
-The design is **signed off**: run-20, one `make signoff` of `c4da9fa`
-from a clean clone with `build/` linked to an empty folder, ended with
-`SIGNOFF PASS d2dx_port: 27 passed` from `signoff run
-signoff/d2dx_port.toml --record -j 5`, and every project check in the
-same recipe passed. It took 262 minutes on 15 cores, with other jobs beside it (the route
-stage 109.5 minutes at 41.6 GB). Its final DEF, netlist and threshold swaps are
-byte-identical to run-19's, which first signed the block off, so the
-figures below are run-20's and run-19's alike. The records are
-`runs/handoff_views.rst` (run-20) and `runs/slew_repeater.rst` (run-19);
-`runs/floorplan.png` is the full floorplan picture with its legend and
-`runs/layout_final.png` the routed GDS.
+The signed-off release is still 1.2. Run-21, one `make signoff` of
+`fa0ba21` from a clean clone with `build/` linked to an empty folder, is
+the first run of the hold repair rework below, and it is **not signed
+off**: `SIGNOFF FAIL d2dx_port (not signed off): 24 passed; failed:
+routing, slack, electrical`. One hold endpoint misses by 8.0 ps at FF, one
+net has 11 pins up to 11.5 ps over the slew limit at SS, and one router
+marker stands at a notch pin. Each is in `signoff/pending` with its cause,
+and the slew miss has a fix in the final ECO that no full run has used
+yet. The project's own checks on run-21 passed but for the clock tree
+report, where core_clk misses its insertion and skew. Run-21 took 2 h 59
+min on 15 cores (the route stage 65 minutes at 40.7 GB). Its record is
+`runs/hold_repair.rst`.
 
-Release 1.2 is commit `e55c9b6`: the same block, with hand-off views
-that are right for hold and plain SDC, built by `make handoff` at
-`c570b41` from run-20's final database. Release 1.1 (commit `2e87796`)
+The rework makes every hold repair end on its own below its bound, and
+it puts a latch at each scan chain's tail so that `scan_out` holds for half
+a scan_clk period in shift. Hold margins are set from the measured error
+of the flow's parasitic estimates. The final ECO recovers power by
+threshold swaps. Against run-20, run-21 has 1,363 hold buffers in place of
+1,644, 96,452 cells in place of 96,782, 14,361.8 um2 of standard cells in
+place of 14,385.2, and 100.15 mW at TT on the workload in place of 100.43.
+
+Release 1.2 is commit `e55c9b6`: the block of run-20 (signed off, `SIGNOFF
+PASS d2dx_port: 27 passed`, `make signoff` of `c4da9fa`, final database
+byte-identical to run-19's), with hand-off views that are right for hold
+and plain SDC, built by `make handoff` at `c570b41` from run-20's final
+database (`runs/handoff_views.rst`). Release 1.1 (commit `2e87796`)
 carries run-19's signed-off figures with the earlier views. Release 1.0
 (commit `00da358`) carries run-17's figures and was not signed off.
+`runs/floorplan.png` is the full floorplan picture with its legend and
+`runs/layout_final.png` run-19's routed GDS.
 
 ## Targets and results
 
-Figures come from run-20 (equal to run-19's). Sign-off's figures are in `runs/signoff.csv`.
+Figures come from run-21 (`fa0ba21`, not signed off). Sign-off's figures
+are in `runs/signoff.csv`; release 1.2's are in its commit. Rows marked
+**miss** stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,48 +57,50 @@ Figures come from run-20 (equal to run-19's). Sign-off's figures are in `runs/si
 | Line and branch coverage | 90% | 97.9% of lines, 97.5% of branches | sign-off coverage |
 | Cells after synthesis | at most 150,000 (planned about 50,000) | 87,150 at `DESKEW_DEPTH` 6 | sign-off size |
 | Die area | at most 67,670 um2 | 67,669.9 um2 (319.68 x 211.68 um) | sign-off goals |
-| Scan chains | 16, balanced to within one flop | 1,088 or 1,089 flops each (17,422 in all), 41 lockup latches | scan shift simulation, floorplan check |
-| Utilization over the L-shaped core | 52% +- 6 | 56.1% at placement, 57.2% routed (cells and macros) | `scripts/utilization.py` |
-| Setup slack, extracted, SS | not negative | +15.8 ps (func); TT +139.8 ps, FF +201.6 ps | sign-off slack |
-| Hold slack, extracted | not negative | +6.3 ps (FF), func and shift at SS, TT and FF | sign-off slack |
-| Slew and capacitance | Liberty's and the SDC's limits | pass in both modes at SS, TT and FF; worst slew 310.8 ps at SS against 320 ps | sign-off electrical |
-| Detailed routing violations | none | 0 after 7 iterations, and 0 after the post-route ECO (6 iterations) | flow, sign-off routing |
+| Scan chains | 16, balanced to within one flop | 1,088 or 1,089 flops each (17,422 in all), 41 lockup latches, a tail latch on each chain | scan shift simulation, floorplan check |
+| Utilization over the L-shaped core | 52% +- 6 | 57.2% routed (cells and macros) | `scripts/utilization.py` |
+| Setup slack, extracted, SS | not negative | +19.4 ps (func); TT +151.5 ps, FF +196.7 ps | sign-off slack |
+| Hold slack, extracted | not negative | **miss**: -8.0 ps at FF in func and -3.8 ps in shift on one endpoint; +28.8 ps at SS, +15.4 ps at TT | sign-off slack |
+| Slew and capacitance | Liberty's and the SDC's limits | **miss**: 11 pins on one net over the 320 ps limit at SS, worst 331.5 ps; capacitance passes | sign-off electrical |
+| Detailed routing violations | none | **miss**: one M4 spacing marker at the `rx_valid[15]` pin, after 30 iterations and after the post-route ECO | flow, sign-off routing |
 | DRC and LVS | no class of error beyond a stock block's | pass | sign-off drc, lvs |
-| Static IR drop | at most 3% | VDD 2.14%, VSS 2.19% at 100.4 mW | sign-off ir |
-| core_clk insertion and skew | 350 ps, 80 ps | 345.4 ps, 65.5 ps at SS; 257.5 ps, 74.8 ps at FF | clock tree report, extracted |
-| cfg_clk insertion and skew | 350 ps, 80 ps | 319.8 ps, 21.6 ps at SS; 207.9 ps, 17.9 ps at FF | same |
-| rx_clk insertion and skew | 350 ps, 80 ps | at most 182.4 ps and 14.2 ps at SS | same |
-| tx_clk insertion | 350 ps | 202.8 ps at SS, 148.9 ps at FF | same |
-| Clock pin slew | 60 ps at TT | 34.0 ps, both modes | sign-off clocks |
+| Static IR drop | at most 3% | VDD 2.18%, VSS 1.98% at 100.15 mW | sign-off ir |
+| core_clk insertion and skew | 350 ps, 80 ps | **miss**: 380.7 ps, 96.9 ps at SS; 286.3 ps, 100.9 ps at FF | clock tree report, extracted |
+| cfg_clk insertion and skew | 350 ps, 80 ps | 325.4 ps, 20.7 ps at SS; 212.3 ps, 18.6 ps at FF | same |
+| rx_clk insertion and skew | 350 ps, 80 ps | at most 194.7 ps and 9.7 ps at SS | same |
+| tx_clk insertion | 350 ps | 204.6 ps at SS, 151.2 ps at FF | same |
+| Clock pin slew | 60 ps at TT | 34.2 ps, both modes | sign-off clocks |
 | Port registers' clock arrival | 5% of the period from the mean | passes | sign-off clocks |
-| Gray bus launch to first stage | at most 600 ps | 64 of 64 buses pass, worst 215.3 ps at SS | Gray bus report, extracted |
-| Gray bus arrival spread | at most 120 ps | 64 of 64 buses pass, worst 96.8 ps at SS, 37.1 ps at FF | same |
-| SLVT share | at most 35% of cells | 8.73% of 96,782 cells | SLVT check |
+| Gray bus launch to first stage | at most 600 ps | 64 of 64 buses pass, worst 210.6 ps at SS | Gray bus report, extracted |
+| Gray bus arrival spread | at most 120 ps | 64 of 64 buses pass, worst 95.6 ps at SS, 33.6 ps at FF | same |
+| SLVT share | at most 35% of cells | 6.32% of 96,452 cells | SLVT check |
+| Hold repair after the tree, at global route and after routing | ends below its buffer bound | 871, 385 and 27 buffers logged, each repair ending at its margin (run-20: 1,017 and 516 at the bound) | flow logs |
+| Hold buffers in the final netlist | below run-19's 1,644 (1,533 logged by its bounded stages) | 1,363 (1,283 logged) | final netlist |
+| Cells after the final ECO | below run-19's 96,782 | 96,452 | sign-off placement |
+| Standard-cell area | below run-19's 14,385 um2 | 14,361.8 um2 | sign-off |
+| Power at TT on the workload | below run-19's 100.4 mW | 100.15 mW (leakage 1.19 mW against 1.36) | sign-off power |
 
-## Sign-off of run-20
+## Sign-off of run-21
 
 | Check | Verdict | Figure |
 |---|---|---|
 | design, bench, coverage, mutants, gatesim, goals | pass | bench 34 of 34, gatesim 24 of 24 |
-| size, structure, equiv, rtl, crossings, placement, macros, grid, power, parasitics, corners | pass | 100.4 mW on the workload; rtl 7 of 7 |
-| routing, drc, lvs, ir | pass | IR VDD 2.14%, VSS 2.19% |
-| sdc, constrained, exceptions, clocks, slack | pass | setup +15.8 ps, hold +6.3 ps |
-| electrical | pass | worst slew 310.8 ps at SS |
+| size, structure, equiv, rtl, crossings, placement, macros, grid, power, parasitics, corners | pass | 100.15 mW on the workload; rtl 7 of 7 |
+| drc, lvs, ir | pass | IR VDD 2.18%, VSS 1.98% |
+| sdc, constrained, exceptions, clocks | pass | clock pin slew 34.2 ps |
+| routing | fail | one M4 spacing marker |
+| slack | fail | setup +19.4 ps; hold -8.0 ps on one endpoint |
+| electrical | fail | 11 pins over the slew limit at SS |
 | lock, frozen, antenna, rebuilt, levels, faults, record | not applicable | lock is compared only beside the locked files; figures written to `runs/signoff.csv` |
 
-The project's own checks in the same run all passed (exit 0): the scan
-shift simulation through all 16 chains, the four-state simulation after
-reset, the four-state scan flush, SLVT share, utilization, the Gray bus
-and clock tree reports at SS and FF, the script memory port proof, and
-each check's bad input.
-
-Two steps closed the last misses in run-19. The post-route ECO
-(`flow/eco_hold.tcl`) now gives a net that stays above 80% of its slew
-limit after its driver is sized a repeater for its far loads, which
-cleared run-18's slew net. The routing of the ECO's changed nets then
-cost 18.7 ps of setup on one path (-8.5 ps), so `make final` ends with a
-final ECO that swaps thresholds on the finished database without new
-routing (+15.8 ps).
+The project's own checks in the same run passed, but for the clock tree
+report: the scan shift simulation through all 16 chains, the four-state
+simulation after reset, the four-state scan flush, SLVT share,
+utilization, the Gray bus report at SS and FF, the script memory port
+proof, and each check's bad input. The clock tree report failed on
+core_clk (above) and on every receive clock, because it did not count
+each lane's tail latch as the lane's. With that fixed (`e33b27b`) the
+same layout reads every receive clock passing.
 
 ## Closed and open
 
@@ -108,26 +125,31 @@ Closed:
   inputs of the crossing registers are untimed; the scan shift simulation
   flushes every chain through them, and the integration notes list them
   for ATPG to mask.
-- Scan: 16 chains of 1,088 or 1,089 flops with lockup latches, flushed by
-  the scan shift simulation on the final netlist. A four-state flush from
-  power-up (`make check-fourstate`) shows every scan_out bit known and
-  shifting after as many cycles as the longest chain has flops (1,089),
-  and unknown on 14 chains one cycle sooner (run-20, as run-19).
+- Scan: 16 chains of 1,088 or 1,089 flops with lockup latches and a latch
+  at each tail, flushed by the scan shift simulation on the final netlist.
+  A four-state flush from power-up (`make check-fourstate`) shows every
+  scan_out bit known and shifting after 1,090 cycles, and unknown one cycle
+  sooner (run-21). The bench reads scan_out as scan_clk falls, when the
+  tail latch has just opened, so it sees one cycle more than the longest
+  chain's 1,089 flops.
+- Hold repair ends on its own below its buffer bound after the tree, at
+  global route and after routing (run-21: 871, 385 and 27 buffers), with
+  margins of 10 ps before routing and 8 ps after, set from the measured
+  difference between the flow's estimates and the extraction
+  (`runs/hold_repair.rst`). The scan_out ports hold in shift by the tail
+  latch, so the flow no longer gives them a larger hold budget.
 - Floorplan, power grid, placement, clock trees, routing, the post-route
   ECO and the final ECO, all as scripts in `flow/` that `make` runs from a
-  clean checkout. Run-20, one `make signoff` from a clean clone, routed
-  with no overflow and no router violation, and sign-off passes on it
-  (`SIGNOFF PASS d2dx_port: 27 passed`).
-- Setup and hold in both modes at every corner (run-20: +15.8 ps setup at
-  SS after the final ECO's threshold swaps, +6.3 ps hold at FF).
-- Slew and capacitance: every pin within its limit (run-20: worst slew
-  310.8 ps at SS). The post-route ECO sized six drivers and gave four
-  long nets a repeater (`runs/slew_repeater.rst`).
-- Clock trees: every clock within 350 ps of insertion and 80 ps of skew at
-  SS and FF on the extracted route (run-20, whose trees equal run-18's,
-  `runs/tree_balance.rst`), and the clock pin slew at TT.
-- Static IR drop: VDD 2.14%, VSS 2.19%.
-- Gray bus report: all 64 buses at SS and FF on the final layout.
+  clean checkout. Release 1.2's run-20, one `make signoff` from a clean
+  clone, routed with no overflow and no router violation, and sign-off
+  passed on it (`SIGNOFF PASS d2dx_port: 27 passed`), with +15.8 ps of
+  setup at SS, +6.3 ps of hold at FF, a worst slew of 310.8 ps at SS, every
+  clock tree within its limits at SS and FF, and IR drop of 2.14% and
+  2.19%.
+- Static IR drop (run-21: VDD 2.18%, VSS 1.98%) and the Gray bus report
+  (all 64 buses at SS and FF on run-21's final layout).
+- Threshold recovery in the final ECO (run-21: 3,093 swaps, leakage 1.36
+  to 1.19 mW at TT, SLVT share 8.73% to 6.32%, setup at SS +19.4 ps).
 - Hand-off views: `make handoff` builds GDS, abstract LEF, netlist, SPEF,
   plain SDC and timing models for each mode at SS, TT and FF from the
   final database, and reads each back (`make check-handoff` shows each
@@ -143,6 +165,18 @@ Closed:
 
 Open and known limits:
 
+- Run-21 is not signed off. core_clk's tree misses its insertion at SS
+  (380.7 ps against 350) and its skew at SS and FF (96.9 and 100.9 ps
+  against 80): it came out about 35 ps slower at its latest sinks than
+  run-20's, whose insertion margin was 4.6 ps. One hold endpoint misses
+  by 8.0 ps at FF after the post-route ECO's route. Power recovery slowed
+  one driver past the slew limit (fixed in `flow/eco_final.tcl` after
+  run-21, and checked on run-21's database only). One router marker stands
+  at the `rx_valid[15]` notch pin. Each has its figure and cause in
+  `signoff/pending`.
+- Sizing recovery at global route saved 0.75% of area in a trial, but it
+  added 40 setup violators that nothing after it repairs, so the flow
+  recovers only by threshold swaps on the routed database.
 - Three mutants survive (listed in `signoff/pending`) (27 of 30 caught, bar 26). The control draw is
   caught whole (20 of 20, bar 14) since the partner run breaks the status
   word on each lane alone, which catches the status word test of lane 12
@@ -162,11 +196,6 @@ Open and known limits:
   clock driver's delay into the pin's capacitance, but not the later
   arrival that a slow edge causes in the block's first clock stage
   (the integration notes give the figures).
-- Hold repair after the tree and at global route stops at its buffer
-  bound on scan_out ports, where it adds a buffer at each iteration
-  without moving the endpoint (run-18 stopped there after 1,017 buffers
-  after the tree and 516 at global route; run-19 shares those stages, and
-  run-20 rebuilt them with the same counts).
 
 ## Hand-off
 
@@ -188,7 +217,8 @@ and limits.
 half, an abstract that covers the notch, a netlist with an unknown cell,
 a max model cut in half, a min model with one arc 50 ps late, an SDC with
 a `source` line), which it must reject. Both passed on run-20
-(`runs/handoff_views.rst`).
+(`runs/handoff_views.rst`). No views were built from run-21, which is not
+signed off.
 
 ## Using the repository
 
