@@ -380,8 +380,11 @@ at its bound. Four misses stand, each in ``signoff/pending``.
 * Detailed routing kept one M4 spacing marker, 61 nm between the access
   wire of pin ``rx_valid[15]`` and the notch's routing obstruction, from
   its 5th iteration to its 30th, and the post-route ECO's route kept it. A
-  reroute of that net alone on a copy was stopped by the machine's memory
-  limit while sign-off ran beside it, and was not run again.
+  reroute of that net alone, its wires destroyed, on a copy of the routed
+  database was first stopped by the machine's memory limit while sign-off
+  ran beside it. Run again afterwards, it stopped with DRT-1231 on an
+  untouched pin (``gen_lane[8].u_rx_lane.entry[257]/SE`` has no access
+  point), with the marker still counted at 90% of its first iteration.
 * core_clk's tree came out about 35 ps slower at its latest sinks than
   run-20's (the trunk net ``core_clk_tree/Y`` carries 67.8 fF against
   56.4 fF), so the clock tree report reads 380.7 ps of insertion and
