@@ -135,10 +135,16 @@ $(CLOCK_TREE_REPORTS): clock-tree-%: fakeram-libs
 	ODB=$(RESULTS)/6_final.odb SPEF=$(SPEF_$*) CORNER=$* SDC=constraints/func.sdc FAKERAM_LIB_DIR=$(BUILD)/fakeram \
 		REPORT=$(REPORTS)/clock_tree_$*.txt $(REPORT_SESSION) scripts/clock_tree_report.tcl
 
-# the two report scripts on their bad inputs, each of which must fail
+# the two report scripts on their cases, each failing on exactly the reasons given
+# The OCV window case matches at one derate and fails on its early and late
+# readings, and the shared trunk case passes only with the common clock path credited.
 check-reports:
 	EXPECT_FAIL="spread count" ODB=tests/cases/gray_bus_far_bit.def SDC=tests/cases/gray_bus_far_bit.sdc CORNER=slow \
 		REPORT=$(REPORTS)/cases/gray_bus_far_bit.txt $(REPORT_SESSION) scripts/gray_bus_report.tcl
+	EXPECT_FAIL="spread count" ODB=tests/cases/gray_bus_ocv_window.def SDC=tests/cases/gray_bus_ocv.sdc CORNER=slow \
+		REPORT=$(REPORTS)/cases/gray_bus_ocv_window.txt $(REPORT_SESSION) scripts/gray_bus_report.tcl
+	EXPECT_FAIL="count" ODB=tests/cases/gray_bus_shared_trunk.def SDC=tests/cases/gray_bus_ocv.sdc CORNER=slow \
+		REPORT=$(REPORTS)/cases/gray_bus_shared_trunk.txt $(REPORT_SESSION) scripts/gray_bus_report.tcl
 	EXPECT_FAIL="skew missing" ODB=tests/cases/clock_tree_far_sink.def SPEF=tests/cases/clock_tree_far_sink.spef \
 		SDC=tests/cases/clock_tree_far_sink.sdc CORNER=slow REPORT=$(REPORTS)/cases/clock_tree_far_sink.txt \
 		$(REPORT_SESSION) scripts/clock_tree_report.tcl

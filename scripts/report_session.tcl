@@ -10,22 +10,18 @@ proc give_up {message} {
   exit 1
 }
 
-# Exit with the verdict, or pass when every expected failure reason was seen
+# Exit with the verdict, or pass when the failure reasons are exactly those expected
 proc finish {verdict reasons} {
   if {$::expected_failures eq ""} {
     exit [expr {$verdict eq "PASS" ? 0 : 1}]
   }
-  set missing {}
-  foreach reason $::expected_failures {
-    if {$reason ni $reasons} {
-      lappend missing $reason
-    }
-  }
-  if {[llength $missing]} {
-    say "expected failure on [join $missing {, }] not seen"
+  set expected [lsort -unique $::expected_failures]
+  set seen [lsort -unique $reasons]
+  if {$seen ne $expected} {
+    say "expected failure on [join $expected {, }], seen [expr {[llength $seen] ? [join $seen {, }] : "none"}]"
     exit 1
   }
-  say "expected failure seen: [join $::expected_failures {, }]"
+  say "expected failure seen: [join $expected {, }]"
   exit 0
 }
 

@@ -1,0 +1,55 @@
+# One receive write pointer whose bits match at one derate, each launched by a clock buffer of its own 90 um from its register, with 150 um of data wire
+# Written by gray_bus_cases.py
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN d2dx_port ;
+UNITS DISTANCE MICRONS 1000 ;
+
+DIEAREA ( 0 0 ) ( 300000 60000 ) ;
+
+COMPONENTS 17 ;
+    - gen_lane\[0\].u_rx_lane.wr_gray\[0\] DFFHQNx1_ASAP7_75t_R + PLACED ( 10000 10260 ) N ;
+    - gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[0\] DFFHQNx1_ASAP7_75t_R + PLACED ( 160000 20520 ) N ;
+    - gen_lane\[0\].u_rx_lane.wr_gray\[1\] DFFHQNx1_ASAP7_75t_R + PLACED ( 12160 10260 ) N ;
+    - gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[1\] DFFHQNx1_ASAP7_75t_R + PLACED ( 162160 20520 ) N ;
+    - gen_lane\[0\].u_rx_lane.wr_gray\[2\] DFFHQNx1_ASAP7_75t_R + PLACED ( 14320 10260 ) N ;
+    - gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[2\] DFFHQNx1_ASAP7_75t_R + PLACED ( 164320 20520 ) N ;
+    - gen_lane\[0\].u_rx_lane.wr_gray\[3\] DFFHQNx1_ASAP7_75t_R + PLACED ( 16480 10260 ) N ;
+    - gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[3\] DFFHQNx1_ASAP7_75t_R + PLACED ( 166480 20520 ) N ;
+    - gen_lane\[0\].u_rx_lane.wr_gray\[4\] DFFHQNx1_ASAP7_75t_R + PLACED ( 18640 10260 ) N ;
+    - gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[4\] DFFHQNx1_ASAP7_75t_R + PLACED ( 168640 20520 ) N ;
+    - rx_clk_branch_0 BUFx2_ASAP7_75t_R + PLACED ( 100000 5130 ) N ;
+    - rx_clk_branch_1 BUFx2_ASAP7_75t_R + PLACED ( 102160 5130 ) N ;
+    - rx_clk_branch_2 BUFx2_ASAP7_75t_R + PLACED ( 104320 5130 ) N ;
+    - rx_clk_branch_3 BUFx2_ASAP7_75t_R + PLACED ( 106480 5130 ) N ;
+    - rx_clk_branch_4 BUFx2_ASAP7_75t_R + PLACED ( 108640 5130 ) N ;
+    - core_clk_trunk_0 BUFx2_ASAP7_75t_R + PLACED ( 150000 50000 ) N ;
+    - core_clk_trunk_1 BUFx2_ASAP7_75t_R + PLACED ( 280000 50000 ) N ;
+END COMPONENTS
+
+PINS 2 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
+      + LAYER M4 ( -24 0 ) ( 24 96 ) + PLACED ( 20000 59904 ) S ;
+    - rx_clk[0] + NET rx_clk[0] + DIRECTION INPUT + USE CLOCK
+      + LAYER M4 ( -24 0 ) ( 24 96 ) + PLACED ( 20000 0 ) N ;
+END PINS
+
+NETS 14 ;
+    - gen_lane\[0\].u_rx_lane.wr_gray_n\[0\] ( gen_lane\[0\].u_rx_lane.wr_gray\[0\] QN ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[0\] D ) ;
+    - gen_lane\[0\].u_rx_lane.wr_gray_n\[1\] ( gen_lane\[0\].u_rx_lane.wr_gray\[1\] QN ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[1\] D ) ;
+    - gen_lane\[0\].u_rx_lane.wr_gray_n\[2\] ( gen_lane\[0\].u_rx_lane.wr_gray\[2\] QN ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[2\] D ) ;
+    - gen_lane\[0\].u_rx_lane.wr_gray_n\[3\] ( gen_lane\[0\].u_rx_lane.wr_gray\[3\] QN ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[3\] D ) ;
+    - gen_lane\[0\].u_rx_lane.wr_gray_n\[4\] ( gen_lane\[0\].u_rx_lane.wr_gray\[4\] QN ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[4\] D ) ;
+    - rx_clk_branch_net_0 ( rx_clk_branch_0 Y ) ( gen_lane\[0\].u_rx_lane.wr_gray\[0\] CLK ) + USE CLOCK ;
+    - rx_clk_branch_net_1 ( rx_clk_branch_1 Y ) ( gen_lane\[0\].u_rx_lane.wr_gray\[1\] CLK ) + USE CLOCK ;
+    - rx_clk_branch_net_2 ( rx_clk_branch_2 Y ) ( gen_lane\[0\].u_rx_lane.wr_gray\[2\] CLK ) + USE CLOCK ;
+    - rx_clk_branch_net_3 ( rx_clk_branch_3 Y ) ( gen_lane\[0\].u_rx_lane.wr_gray\[3\] CLK ) + USE CLOCK ;
+    - rx_clk_branch_net_4 ( rx_clk_branch_4 Y ) ( gen_lane\[0\].u_rx_lane.wr_gray\[4\] CLK ) + USE CLOCK ;
+    - rx_clk[0] ( PIN rx_clk[0] ) ( rx_clk_branch_0 A ) ( rx_clk_branch_1 A ) ( rx_clk_branch_2 A ) ( rx_clk_branch_3 A ) ( rx_clk_branch_4 A ) + USE CLOCK ;
+    - core_clk ( PIN core_clk ) ( core_clk_trunk_0 A ) + USE CLOCK ;
+    - core_clk_trunk_net_0 ( core_clk_trunk_0 Y ) ( core_clk_trunk_1 A ) + USE CLOCK ;
+    - core_clk_trunk_net_1 ( core_clk_trunk_1 Y ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[0\] CLK ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[1\] CLK ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[2\] CLK ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[3\] CLK ) ( gen_lane\[0\].u_rx_lane.u_wr_gray_sync.stage1\[4\] CLK ) + USE CLOCK ;
+END NETS
+
+END DESIGN
