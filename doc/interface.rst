@@ -139,7 +139,10 @@ The subordinate serves one access at a time. A write is accepted when
 ``awvalid`` and ``wvalid`` are both high: ``awready`` and ``wready`` rise
 together for one cycle. A read is accepted when ``arvalid`` is high. When a
 write and a read are both waiting in the same cycle, the write goes first.
-Every access gets exactly one response.
+Every access gets exactly one response. ``bvalid`` or ``rvalid`` is high
+at the first rising edge of cfg_clk after the handshake for a register
+not marked *core*, and by the fourth for a core register or window
+access, or by the sixth when a core reset ends the access.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -151,19 +154,19 @@ Every access gets exactly one response.
        answered OKAY.
    * - SLVERR (2)
      - A write with ``wstrb`` other than 0xF. An access to a core resource
-       (marked *core* below) while the core domain is in reset, or in
-       flight when the core reset asserts. A script window access while
-       the script engine runs. A capture window access while capture is
-       armed.
+       (marked *core* below) while the core is in reset, or accepted after
+       the core reset asserts, and possibly one accepted before it (see
+       Where requests meet). A script window access while the script
+       engine runs. A capture window access while capture is armed.
    * - DECERR (3)
      - An address that maps to nothing. Reads return 0.
 
 Reset. ``cfg_rst_n`` is the AXI reset and must be asserted together with
 the reset of the connected fabric port. While it is low, every ready and
 valid output is low. An access in flight when it asserts is abandoned and
-gets no response. The first access can start in the first cfg_clk cycle
-after the reset synchronizer releases, which is the third rising edge of
-cfg_clk after ``cfg_rst_n`` rises; ready stays low until then.
+gets no response. With a request waiting, ready first rises after the
+third rising edge of cfg_clk after ``cfg_rst_n`` rises, so the earliest
+handshake is at the fourth.
 
 Registers
 ---------
@@ -226,7 +229,8 @@ read 0 and are ignored on write. *core* marks a core resource.
      - ``CREDIT_POOL``
      - RW
      - 0x10101010
-     - Byte q is the pool of queue q
+     - Byte q is the pool of queue q. The rule for writing it is in
+       *Gwadar-D2DX port specification*, Credits.
    * - 0x0020
      - ``CREDIT_AVAILABLE``
      - RO, core
@@ -247,7 +251,8 @@ read 0 and are ignored on write. *core* marks a core resource.
      - ``TX_FLIT_COUNT``
      - RO, core
      -
-     - Flits started since the script started
+     - Flits started since the script engine last started, or since the
+       core reset if it has not started since
    * - 0x0034
      - ``TX_DATA_COUNT``
      - RO, core
@@ -344,12 +349,16 @@ read 0 and are ignored on write. *core* marks a core resource.
      - ``CAPTURE_TRIGGER``
      - WO, core
      -
-     - Writing 1 to bit 0 raises event tag bit 6
+     - Writing 1 to bit 0 raises event tag bit 6. Reads return 0.
 
 ``CAPTURE_CONTROL.ENABLE`` and ``CONTROL.SCRIPT_ENABLE`` start their unit on
 a rise from 0 to 1. Clearing ``SCRIPT_ENABLE`` stops the script engine, and
 clearing ``ENABLE`` stops capture. ``DONE`` stays set until capture is
 enabled again.
+
+``LINK_UP`` is set on every entry to ``UP``, and ``LINK_DOWN`` when the
+link leaves ``TRAIN`` or ``UP`` for ``DISABLED`` (not on a change from
+``UP`` to ``TRAIN``).
 
 Memory windows
 --------------
@@ -403,7 +412,13 @@ Where requests meet
    * - Script entry and replay at the same flit boundary
      - The entry fires on the replayed flit, since ``TX_FLIT_COUNT``
        counts replayed flits too.
-   * - Core, rx or tx reset during an AXI access that needs the core
-     - SLVERR.
+   * - Core reset during an AXI access to a core resource
+     - An access accepted after the core reset asserts ends with SLVERR.
+       One accepted before it asserts may end with OKAY or SLVERR. The
+       data of an OKAY read was taken before the reset. A script window
+       write that ends with SLVERR may or may not have stored its half of
+       the entry, and the other half is kept either way.
+   * - rx or tx reset during an AXI access
+     - No effect. No register or window needs the rx or tx domain.
    * - cfg reset during an AXI access
      - The access is abandoned without a response.

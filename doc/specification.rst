@@ -149,8 +149,8 @@ new CRC. The flit types at each flit boundary are chosen in this order:
 1. Training blocks while the link is in ``TRAIN`` (see below).
 2. A replayed flit while a replay is in progress.
 3. A new DATA flit when ``CONTROL.TX_DATA_ENABLE`` is 1, the window has
-   room (fewer than 64 unacknowledged flits) and the next queue in
-   round-robin order among ``CONTROL.QUEUE_ENABLE`` has a credit.
+   room (fewer than 64 unacknowledged flits) and there is a next queue
+   in round-robin order among ``CONTROL.QUEUE_ENABLE`` that has a credit.
 4. A NOP flit otherwise.
 
 The transmit FIFOs are read in lockstep in the tx_clk domain: all 16 lanes
@@ -170,8 +170,8 @@ lane then stays N beats late, in time and not only in words, until a tx
 or core reset empties the FIFOs.
 Shifts add up per lane, and a shift that would take a lane's total above
 ``DESKEW_DEPTH`` is refused (``SCRIPT_ERROR``) and not made, since that
-is the far side's whole correction range. Training does not clear the
-FIFOs or the shift.
+is the far side's whole correction range. The script engine then goes on
+with the next entry. Training does not clear the FIFOs or the shift.
 
 FIFO depth
 ~~~~~~~~~~
@@ -196,8 +196,9 @@ rx_clk[k] cycle after its reset is released, with ``rx_valid[k]`` stored as
 data, so lane skew stays in the data stream and never in the buffer fill.
 The core side reads all 16 buffers in the same cycle once each holds an
 entry, so the 6.25% rate surplus of core_clk shows as an idle read about
-every 17 cycles. An overflow of any buffer is a sticky error
-(``LANE_OVERFLOW``, ``EB_OVERFLOW``) and takes the link down.
+every 17 cycles. An overflow of any buffer sets the sticky
+``LANE_OVERFLOW`` and ``EB_OVERFLOW`` bits and takes the link down once.
+The sticky bits do not hold the link down.
 
 Each lane's word then passes a delay line with taps from 0 to
 ``DESKEW_DEPTH`` + 2 beats. The lanes' reset releases can differ by up to
@@ -257,10 +258,11 @@ Link states. The link controller has three states.
      - ``LINK_ENABLE`` is 1 and no link-down condition holds: to ``TRAIN``
    * - ``TRAIN``
      - Training blocks, ``aligned`` = the receiver is aligned,
-       ``fresh`` = the sequence state was reset since the last ``UP``
-     - The receiver is aligned, a block with ``aligned`` = 1 has been
-       received, and at least two whole blocks with ``aligned`` = 1 have
-       been sent: to ``UP`` at the end of a block
+       ``fresh`` = a core reset since the last ``UP``
+     - The receiver is aligned, the last status beat received in
+       ``TRAIN`` while aligned had ``aligned`` = 1, and at least two whole
+       blocks with ``aligned`` = 1 have been sent: to ``UP`` at the end of
+       a block
    * - ``UP``
      - Flits
      - The receiver loses alignment, or a training block with
@@ -269,16 +271,34 @@ Link states. The link controller has three states.
 
 Every state goes to ``DISABLED`` on a link-down condition:
 ``LINK_ENABLE`` cleared, the rx or tx reset seen in the core domain, or an
-elastic buffer overflow. The receiver loses alignment, and starts a new
-search, on ``RETRAIN_LIMIT`` flits in a row that fail CRC, on an
-alignment error, or when markers appear on eight or more lanes in one
-slot while it is framing flits. A far side that retrains therefore sends
-markers that pull this side into ``TRAIN`` as well.
+elastic buffer overflow. A link-down condition cuts the flit or block in
+progress on the wire. A cut DATA flit is kept whole in the replay buffer.
+A nak in a cut header may already be counted in ``NAK_SENT_COUNT``, and
+it is not sent again, because the far side replays from its oldest
+unacknowledged flit when it enters ``UP``.
+
+While the link is ``DISABLED`` the receiver is held with its alignment
+and taps cleared, and it neither frames nor acts on far flits. Acks and
+credit totals that arrive then are not used, so the replay after ``UP``
+can resend flits that the far side already holds. On entering ``TRAIN``
+from ``DISABLED`` the receiver starts a new search from tap 0. A change
+from ``UP`` to ``TRAIN`` on a received ``aligned`` = 0 leaves the
+receiver aligned, with its taps.
+
+The receiver loses alignment, and starts a new search, on
+``RETRAIN_LIMIT`` flits in a row that fail CRC, on an alignment error, or
+when markers appear on eight or more lanes in one slot while it is
+framing flits. A far side that retrains therefore sends markers that pull
+this side into ``TRAIN`` as well. For the same reason the far side must
+not send a flit with the marker word on eight or more lanes of one beat,
+even in the payload of a DATA flit that passes CRC.
 
 A training block with ``fresh`` = 1 received while this side is in
 ``TRAIN`` resets this side's sequence state in both directions, as a core
 reset does (see Resets), because the far side restarts its sequence
-numbers at 0. It has no effect in ``UP``. ``fresh`` is set by the core
+numbers at 0. Counters, the time stamp, the script engine, capture, lane
+shifts and the PRBS generator are kept, and the generator is not loaded.
+A fresh block has no effect in ``UP``. ``fresh`` is set by the core
 reset and cleared when the link enters ``UP``.
 
 On entering ``UP`` with unacknowledged flits, the transmitter replays
@@ -315,7 +335,8 @@ flag that a nak has been sent for the current gap.
 
 A nak is carried in exactly one outgoing header, the next one built. A
 nak that is scheduled but not yet sent is dropped when the expected flit
-is accepted first, since it would only start a needless replay. Every
+is accepted first, since it would only start a needless replay. A
+link-down condition also drops it and clears the gap flag. Every
 other header carries ack(ESEQ - 1), or ``none`` before the first flit is
 accepted after a sequence reset, or while a script entry withholds acks.
 The ack, nak and credit fields of every flit that passes CRC are used,
@@ -352,6 +373,13 @@ totals (``far_total``). The credits available for a queue are
 pool + far_total - consumed, modulo 256. A new DATA flit of a queue is
 sent only with a credit. Replayed flits use no credit.
 
+A write of ``CREDIT_POOL`` takes effect at once. It must not set a
+queue's pool below that queue's credits in use (the old pool less
+``CREDIT_AVAILABLE``), because the sum then wraps and the transmitter
+spends credits that the far side never granted. You can write it safely
+after the resets and before setting ``LINK_ENABLE``, or while every
+queue's ``CREDIT_AVAILABLE`` equals its pool.
+
 The receiver returns a credit as soon as it accepts a DATA flit, by
 advancing that queue's running total. Since every header carries the
 totals, a dropped or replayed header loses nothing: the next header that
@@ -363,14 +391,31 @@ Script engine
 
 The script memory holds 512 entries of 64 bits (entries 0 to 255 in bank
 0, 256 to 511 in bank 1). Setting ``CONTROL.SCRIPT_ENABLE`` clears
-``TX_FLIT_COUNT`` and starts the engine at entry 0. The engine prefetches
-each entry and fires it at the flit boundary where ``TX_FLIT_COUNT`` (the
-number of flits that the builder has started since the script started,
-DATA, NOP or replayed) equals the entry's flit number. One entry fires per
-flit, so flit numbers must rise from entry to entry. An entry whose number
-has already passed when it is fetched is skipped and counted in
-``SCRIPT_STATUS.MISSED``. The engine stops at an ``END`` entry, after entry
-511, or when ``SCRIPT_ENABLE`` is cleared.
+``TX_FLIT_COUNT`` and ``SCRIPT_STATUS.MISSED`` and starts the engine at
+entry 0. The engine prefetches each entry and fires it at the flit
+boundary where ``TX_FLIT_COUNT`` equals the entry's flit number.
+``TX_FLIT_COUNT`` is the number of flits (DATA, NOP or replayed) that the
+builder has started since the script started, or since the core reset if
+no script has started since. One entry fires per flit, so flit numbers
+must rise from entry to entry. An entry whose number has already passed
+when it is fetched is skipped and counted in ``SCRIPT_STATUS.MISSED``.
+
+.. list-table:: Engine stop
+   :header-rows: 1
+
+   * - Stop
+     - ``SCRIPT_STATUS`` after it
+     - Event
+   * - ``END`` entry, as soon as the entry before it has fired or been
+       skipped (its flit number is not used)
+     - Index of the ``END`` entry, done 1
+     - ``SCRIPT_DONE``
+   * - Entry 511 has fired or been skipped
+     - Index 511, done 1
+     - ``SCRIPT_DONE``
+   * - ``SCRIPT_ENABLE`` cleared while the engine runs
+     - Index and ``MISSED`` kept, done 0
+     - None
 
 .. list-table:: Script entry
    :header-rows: 1
@@ -472,13 +517,27 @@ Clocks and modes
      - core_clk / 2, edge-aligned, synchronous
    * - rx_clk_0 to rx_clk_15
      - 1000 ps
-     - Unrelated to every other clock and to each other
+     - No phase relation to any other clock or to each other
    * - tx_clk
      - 1000 ps
      - Unrelated
    * - scan_clk
      - 10 ns
      - Shift mode only
+
+Frequency offset. The port has no rate compensation (no skip or insert),
+so its reads set the bounds. The core reads the 16 elastic buffers
+together, at most once a core cycle, so each rx_clk may run at any
+frequency up to that of core_clk (62,500 ppm above 1.0 GHz at the nominal
+core_clk). The reads follow the slowest lane, so the 16 rx_clk lanes must
+have one frequency, as forwarded copies of the far transmitter's clock
+do. A lane that runs d ppm faster than the slowest gains d entries a
+millisecond and overflows after about 8, which takes the link down. The 8
+are the 16 entries less a working fill of about 3, about 3 behind the
+read pointer's synchronizer and up to 2 of reset release offset. The
+transmit FIFOs set no bound on tx_clk, because the builder waits while a
+FIFO is full and the read sends idle words while one is empty. Above the
+core_clk frequency less than one beat goes out per tx_clk cycle.
 
 In mode ``func`` every functional clock runs and ``scan_mode`` and
 ``scan_en`` are 0. In mode ``shift`` both are 1 and a clock mux at the root
@@ -540,15 +599,16 @@ reset restarts the sequence numbers, and the far side follows through the
 
 Minimum reset length. Each reset must be held low for at least 32 ns. That
 covers a two-stage synchronizer and a reset synchronizer in the slowest
-clock that it serves (cfg_clk, 1.88 ns) several times over, and the
-configuration block's request to the core domain, which is answered or
-abandoned within four cfg_clk cycles.
+clock that it serves (cfg_clk, 1.88 ns) several times over, and an AXI
+access to a core resource, which a core reset ends within six cfg_clk
+cycles of its handshake.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 AXI ready is gated by the synchronized cfg reset, so it falls as
-``cfg_rst_n`` asserts. An access to a core resource while the core
-domain is in reset ends with SLVERR, and so does one in flight when the
-core, rx or tx reset asserts where it needs that domain.
+``cfg_rst_n`` asserts. An access to a core resource while the core is in
+reset, or accepted after the core reset asserts, ends with SLVERR. One
+accepted before it asserts may end with OKAY or SLVERR. An rx or tx reset
+does not affect a register or window access.
 
 Latency
 -------
