@@ -21,6 +21,11 @@ written, so run-22 is **not signed off** here and release 1.3 is not named;
 the sign-off checks that had ended are in the table below, and the rest
 are listed as not read. Run-22's record is `runs/hold_repair.rst`.
 
+Run-23 is a second `make signoff` of the same flow (`bc7121b`) in a clean
+clone with `build/` linked to an empty folder, with `SIGNOFF_JOBS=5`. Its
+layout stages ended, and the Gray bus rows below come from its final
+layout. Its sign-off had not ended when this commit was written.
+
 Run-22 carries three fixes of run-21's misses. The clock nets that drive no
 register are routed on M6 and M7, which brought core_clk's latest sink from
 380.7 to 332.7 ps at SS and its skew from 96.9 to 56.8 ps (61.2 ps at FF),
@@ -45,8 +50,10 @@ carries run-19's signed-off figures with the earlier views. Release 1.0
 
 ## Targets and results
 
-Figures come from run-22 (`e60ec40`, sign-off not ended) where a row names
-run-22, else from run-21 (`fa0ba21`, not signed off). Sign-off's figures
+Figures come from run-23 (`make signoff` of `bc7121b`, the flow of run-22,
+in a clean clone; report scripts at `10640de`) where a row names run-23,
+from run-22 (`e60ec40`, sign-off not ended) where a row names run-22, else
+from run-21 (`fa0ba21`, not signed off). Sign-off's figures
 of run-21 are in `runs/signoff.csv`; release 1.2's are in its commit. Rows
 marked **miss** stand in `signoff/pending`.
 
@@ -74,8 +81,8 @@ marked **miss** stand in `signoff/pending`.
 | tx_clk insertion | 350 ps | run-22: 179.6 ps at SS, 124.5 ps at FF | same |
 | Clock pin slew | 60 ps at TT | 34.2 ps, both modes | sign-off clocks |
 | Port registers' clock arrival | 5% of the period from the mean | passes | sign-off clocks |
-| Gray bus launch to first stage | at most 600 ps | 64 of 64 buses pass, worst 210.6 ps at SS | Gray bus report, extracted |
-| Gray bus arrival spread | at most 120 ps | 64 of 64 buses pass, worst 95.6 ps at SS, 33.6 ps at FF | same |
+| Gray bus launch to first stage | at most 600 ps | run-23: 64 of 64 buses pass, worst 213.2 ps at SS, 96.2 ps at FF | Gray bus report on sign-off's extraction of the final layout |
+| Gray bus arrival spread | at most 120 ps | run-23: 64 of 64 buses pass, worst 98.2 ps at SS, 50.1 ps at FF (late against early arrivals, shared clock path credited) | same |
 | SLVT share | at most 35% of cells | 6.32% of 96,452 cells | SLVT check |
 | Hold repair after the tree, at global route and after routing | ends below its buffer bound | run-22: 899, 232, 27 and 1 buffers logged, none at its bound; the two post-route rounds left one scan input at +4.8 and +5.1 ps on their estimates, under their 8 ps margin (RSZ-0064) (run-20: 1,017 and 516 at the bound) | flow logs |
 | Hold buffers in the final netlist | below run-19's 1,644 (1,533 logged by its bounded stages) | run-22: 1,159 (all logged) | final netlist |
@@ -154,8 +161,12 @@ Closed:
   setup at SS, +6.3 ps of hold at FF, a worst slew of 310.8 ps at SS, every
   clock tree within its limits at SS and FF, and IR drop of 2.14% and
   2.19%.
-- Static IR drop (run-21: VDD 2.18%, VSS 1.98%) and the Gray bus report
-  (all 64 buses at SS and FF on run-21's final layout).
+- Static IR drop (run-21: VDD 2.18%, VSS 1.98%).
+- The Gray bus report grades each bus by the late arrival of one bit
+  against the early arrival of another, each pair of bits and each bit with
+  itself, with the late minus early reading on their shared launch and
+  capture clock paths credited back. On run-23's final layout every bus
+  passes at SS and FF, worst 98.2 ps at SS (`runs/gray_bus_ocv.rst`).
 - Threshold recovery in the final ECO (run-21: 3,093 swaps, leakage 1.36
   to 1.19 mW at TT, SLVT share 8.73% to 6.32%, setup at SS +19.4 ps).
 - Hand-off views: `make handoff` builds GDS, abstract LEF, netlist, SPEF,
@@ -179,6 +190,11 @@ Open and known limits:
   FF), electrical and routing, the three that run-21 failed.
   `signoff/pending` keeps each of run-21's misses with its fix and what
   run-22 showed, and a row for the unfinished sign-off.
+- The receive lanes must share one frequency, as forwarded copies of one
+  far-side clock do (the specification, Clocks and modes), because the
+  elastic buffers have no rate compensation and are read in lockstep. The
+  requirements call the rx clocks asynchronous to each other, and the port
+  meets that in phase only.
 - The global router does not hold every clock net that drives no register
   to the clock layer range: right after its first call in trial grt0,
   `core_clk_tree/Y` still had 51 um of M4. The layers of a few long clock
