@@ -24,7 +24,8 @@ are listed as not read. Run-22's record is `runs/hold_repair.rst`.
 Run-23 is a second `make signoff` of the same flow (`bc7121b`) in a clean
 clone with `build/` linked to an empty folder, with `SIGNOFF_JOBS=5`. Its
 layout stages ended, and the Gray bus rows below come from its final
-layout. Its sign-off had not ended when this commit was written.
+layout. Its sign-off had not ended when this commit was written. It had
+passed placement, size, structure, grid, design, crossings, lvs, bench (34 of 34), parasitics, electrical (13 of 13), slack (39 of 39), corners and coverage, with its figures not yet read.
 
 Run-22 carries three fixes of run-21's misses. The clock nets that drive no
 register are routed on M6 and M7, which brought core_clk's latest sink from
