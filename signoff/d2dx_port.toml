@@ -126,3 +126,11 @@ reason = "a latch at each chain's tail passes the shifted bit to scan_out on the
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register and window word is 32 bits wide and word-aligned, so the two byte address bits select nothing"
+
+# A core reset in each of the nine core_clk cycles after a received flit's
+# last beat, with CRC_ERROR read as clear after each. It stands beside the
+# locked bench, which cannot take new runs.
+[[extra_bench]]
+top = "d2dx_core_reset_tb"
+files = ["tb/d2dx_bench_pkg.sv", "tb/d2dx_phy_model.sv", "tests/bench/d2dx_core_reset_tb.sv"]
+plusargs = ["+run=core_reset"]

@@ -136,6 +136,22 @@ Closed:
   netlists, including deskew across the full range, both latency bounds,
   each reset alone and at its minimum length, lane shift and the far-side
   cases, and a status word broken on each lane alone.
+- A second bench, `tests/bench/d2dx_core_reset_tb.sv`, loops the port's
+  lanes back and puts a core reset in each of the nine core_clk cycles
+  that follow a received flit's last beat, found from a capture's time
+  stamps. After each reset it reads CRC_ERROR_COUNT as 0 and the CRC_ERROR
+  event as clear, and the link must come up again. One of the nine resets
+  lands in the cycle after the flit's CRC result, where the retry
+  controller holds it. The bench places the resets by whole flit pairs,
+  which are exactly 17 core_clk cycles at its clock periods. The locked
+  bench cannot take a new run, so this one stands in the sign-off
+  configuration as an extra bench: the coverage and mutants checks run it
+  (both in CI) and fail when it fails, but the bench check, gate-level
+  simulation and a release do not run it. It passes on the RTL, and on a
+  copy whose retry controller keeps its held result through reset it fails
+  at the reset two cycles after the last beat, with CRC_ERROR_COUNT 1
+  (sign-off's coverage and mutants checks, run on that copy with this
+  bench).
 - Constraints for modes `func` and `shift`, the clock-domain crossings and
   every timing exception, each with its reason. In shift mode the D
   inputs of the crossing registers are untimed; the scan shift simulation
@@ -225,6 +241,13 @@ Open and known limits:
   prove-script-port`). The script fetch after a stop is equal up to the
   response latency of a script window access in the two cycles after the
   stop.
+- The retry controller's held CRC result (`held_done`) is also cleared by
+  the sequence reset that a TRAIN status beat with the far side's `fresh`
+  flag makes, and a fault in that clear cannot show at any port: a status
+  beat always follows its block's marker beat, so no flit completes in the
+  cycle before the sequence reset and `held_done` is already 0 then. The
+  same register's clear by a core reset shows, and the second bench checks
+  it (see Closed).
 - With one lane shifted by the whole `DESKEW_DEPTH`, the link carries
   0.854 of full rate (see the specification, FIFO depth); the bench
   measures 0.900 at a full shift of lane 0 and of lane 11.
